@@ -83,6 +83,7 @@ $(E)/place.odb: $(E)/place.stamp
 # Stages after placement, alike at both levels, with the scripts that a
 # stage sources besides its own: $(call stage,BLOCK,SDC,STAGE,PREVIOUS)
 SOURCED_cts := flow/lib/scan.tcl flow/lib/balance.tcl flow/lib/feed.tcl flow/lib/leaves.tcl
+SOURCED_eco := flow/lib/feed.tcl flow/lib/leaves.tcl
 define stage
 build/$(1)/$(3).stamp: build/$(1)/$(4).odb FORCE
 	@$$(STAMP) $$@ $$< $$(LIB_TCL) $(2) flow/$(1)/setup.tcl flow/lib/$(3).tcl $$(SOURCED_$(3))

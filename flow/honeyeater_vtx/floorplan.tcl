@@ -67,6 +67,42 @@ set list_x [on_site [expr {$core_x1 - $list_width}]]
 set list_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - $list_height) / $macro_step) * $macro_step}]
 place_fixed [lindex [macros_of fakeram7_64x256] 0] $list_x $list_y R0
 
+# Keep the rows clear of the band just above each engine. The grid's M5
+# straps are blocked over the engines and start one rail pair above an
+# engine's top edge, so the VSS rail of a row that begins within that band
+# met no strap: in the second pass the first row above engine 2 read a
+# 12.85% VSS drop. The band also holds the tap cells' halo below.
+set engine_row_keepout 0.81
+set block [ord::get_db_block]
+foreach engine [macros_of vtx_engine] {
+  set box [[$block findInst $engine] getBBox]
+  set keepout_y [expr {[$box yMax] + round($engine_row_keepout * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < [$box yMax] || [$row_box yMin] >= $keepout_y ||
+        [$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+      continue
+    }
+    # Keep the parts of the row west and east of the engine
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_y [$row_box yMin]
+    set west_sites [expr {([$box xMin] - [$row_box xMin]) / $site_width}]
+    set east_x [expr {[$row_box xMin] + int(ceil(double([$box xMax] - [$row_box xMin]) / $site_width)) * $site_width}]
+    set east_sites [expr {([$row_box xMax] - $east_x) / $site_width}]
+    set west_x [$row_box xMin]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $west_x $row_y $orient HORIZONTAL $west_sites $site_width
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_x $row_y $orient HORIZONTAL $east_sites $site_width
+    }
+  }
+}
+
 # Add taps and cut rows under and beside the macros
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 1.0 -halo_width_y 0.5

@@ -15,11 +15,24 @@ set_propagated_clock [all_clocks]
 annotate_routed eco_start
 report_stage eco_start
 
-# Estimate the nets that repair changes from their placement, and time
-# the others on their extracted wires. The global router follows the
-# changes from before repair: without it, the first cell swap crashed in
-# its database callback.
+# The global router follows the changes from here on: without it, the
+# first cell swap of repair crashed in its database callback.
 global_route -start_incremental
+
+# Split off the registers of each clock leaf whose clock-pin slew on the
+# routed wires is over sign-off's limit onto a copy of the leaf buffer
+# placed among them. The limit holds at the typical corner; the slow
+# corner timed here has the larger slews. In the second pass one leaf of
+# the engine, routed round its neighbours, read 88.6 ps at 18 um where
+# leaves twice as wide read under 45 ps.
+source flow/lib/leaves.tcl
+set clock_slew_limit 60
+# Liberty's transition limit is 320 ps; the new routes get 40 ps
+set eco_slew_limit 280
+split_slow_leaves $clock_slew_limit 10.0 eco_leaf_clkbuf
+
+# Estimate the nets that the split and repair make or change from their
+# placement, and time the others on their extracted wires
 estimate_parasitics -placement
 foreach corner $loaded_corners {
   read_spef -corner $corner [file join $build_dir eco_start.spef]
@@ -51,6 +64,82 @@ if {[info exists block_clock_feed] && $block_clock_feed} {
   set feed_buffers [llength [$block getInsts]]
   match_block_latency $clock_name $tree_loads $feed_load $block_pins [block_latency]
 }
+
+# Size up the drivers of nets whose slew on the routed wires is over the
+# limit less a margin for the new routes, a step at a time. The flow had
+# repaired slew only on placement estimates; repair_design on the routed
+# top of the second pass found none of the 18 pins over Liberty's limit
+# that sign-off found there.
+proc kept_out {cell_name} {
+  foreach pattern $::dont_use_patterns {
+    if {[string match $pattern $cell_name]} {
+      return 1
+    }
+  }
+  return 0
+}
+# The next larger drive of a cell among the sizes of its name, such as
+# AO21x1 to AO21x2, on the same threshold voltage, or "" if there is none
+proc larger_size {cell} {
+  set name [get_name $cell]
+  if {![regexp {^(.+x)[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} $name -> prefix suffix]} {
+    return ""
+  }
+  set area [get_property $cell area]
+  set best ""
+  set best_area 0
+  foreach candidate [get_lib_cells -quiet */${prefix}*${suffix}] {
+    set candidate_name [get_name $candidate]
+    set candidate_area [get_property $candidate area]
+    if {![regexp "^[string map {. \\.} $prefix]\[0-9p\]+f?$suffix\$" $candidate_name] ||
+        $candidate_area <= $area || [kept_out $candidate_name]} {
+      continue
+    }
+    if {$best eq "" || $candidate_area < $best_area} {
+      set best $candidate
+      set best_area $candidate_area
+    }
+  }
+  return $best
+}
+
+proc upsize_slew_drivers {limit rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set drivers {}
+    foreach net [get_nets *] {
+      set worst 0
+      set driver ""
+      foreach pin [get_pins -quiet -of_objects $net] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        if {[get_property $pin direction] eq "output"} {
+          set driver $pin
+        }
+      }
+      if {$worst > $limit && $driver ne ""} {
+        lappend drivers $driver $worst
+      }
+    }
+    set resized 0
+    foreach {driver slew} $drivers {
+      set inst [get_cells -of_objects $driver]
+      set cell [get_lib_cells -of_objects $inst]
+      set name [get_name $cell]
+      set best [larger_size $cell]
+      if {$best eq ""} {
+        puts [format "eco: %s at %.1f ps slew has no larger size" [get_full_name $driver] $slew]
+        continue
+      }
+      replace_cell $inst $best
+      puts [format "eco: %s at %.1f ps slew sized %s to %s" [get_full_name $driver] $slew $name [get_name $best]]
+      incr resized
+    }
+    puts "eco: round $round sized up $resized of [expr {[llength $drivers] / 2}] drivers over $limit ps slew"
+    if {!$resized} {
+      break
+    }
+  }
+}
+upsize_slew_drivers $eco_slew_limit 3
 
 # Repair setup by sizing, threshold and pin swaps. Rebuffering and
 # buffer removal on the routed nets stopped with RSZ-0074 (a net whose

@@ -81,51 +81,106 @@ proc pull_far_registers {reach limit} {
     }
   }
 
-  # Gather the far registers of each leaf into groups that lie within
-  # reach of their first register, and give each group a copy of the
-  # leaf buffer, fed from the same net and placed among them
+  # Give each group of far registers within reach of one another a copy
+  # of the leaf buffer, fed from the same net and placed among them
   set copies 0
   dict for {name iterms} $stranded {
-    set groups {}
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] found x y
-      set joined 0
-      for {set index 0} {$index < [llength $groups]} {incr index} {
-        lassign [lindex $groups $index 0] first_x first_y
-        if {[microns [expr {abs($x - $first_x) + abs($y - $first_y)}]] <= $reach} {
-          lset groups $index [concat [lindex $groups $index] [list [list $x $y $iterm]]]
-          set joined 1
-          break
-        }
-      }
-      if {!$joined} {
-        lappend groups [list [list $x $y $iterm]]
-      }
-    }
     set driver [[[$block findNet $name] getFirstOutput] getInst]
-    foreach group $groups {
-      set sum_x 0
-      set sum_y 0
-      foreach member $group {
-        incr sum_x [lindex $member 0]
-        incr sum_y [lindex $member 1]
-      }
-      set buffer [odb::dbInst_create $block [$driver getMaster] leaf_clkbuf_[incr ::leaf_copies]]
-      set net [odb::dbNet_create $block [$buffer getName]_net]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-      [$buffer findITerm Y] connect $net
-      foreach member $group {
-        set iterm [lindex $member 2]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
+    foreach group [group_within_reach $iterms $reach] {
+      set buffer [copy_leaf_buffer $driver $group leaf_clkbuf_[incr ::leaf_copies]]
       puts "leaves: [llength $group] registers of $name moved to [$buffer getName], a copy of [$driver getName]"
       incr copies
     }
   }
   puts "leaves: moved $moved registers to other leaves, $copies leaf buffers copied"
+  return $copies
+}
+
+# Gather pins into groups that lie within reach microns of their group's
+# first pin
+proc group_within_reach {iterms reach} {
+  set groups {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] first_x first_y
+      if {[microns [expr {abs($x - $first_x) + abs($y - $first_y)}]] <= $reach} {
+        lset groups $index [concat [lindex $groups $index] [list [list $x $y $iterm]]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list [list $x $y $iterm]]
+    }
+  }
+  return [lmap group $groups {lmap member $group {lindex $member 2}}]
+}
+
+# Move clock pins from a leaf buffer onto a new copy of it, fed from the
+# leaf's own input net and placed at the pins' centre, and return the copy
+proc copy_leaf_buffer {driver iterms name} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Split off the register clock pins of each leaf whose slew on the
+# routed wires is over limit (in the library's time unit) onto copies of
+# the leaf buffer placed among them. A leaf whose every register is slow
+# is left as it is and named. Returns the number of copies.
+proc split_slow_leaves {limit reach prefix} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set registers 0
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {![string match {*DF*} [[[$iterm getInst] getMaster] getName]] || ![$iterm isInputSignal]} {
+        continue
+      }
+      incr registers
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $limit} {
+        lappend slow $iterm
+      }
+    }
+    if {![llength $slow]} {
+      continue
+    }
+    if {[llength $slow] == $registers} {
+      puts "leaves: all $registers registers of [$net getName] over the clock slew limit, not split"
+      continue
+    }
+    foreach group [group_within_reach $slow $reach] {
+      set buffer [copy_leaf_buffer [$driver getInst] $group ${prefix}_[incr copies]]
+      puts "leaves: [llength $group] registers of [$net getName] over the clock slew limit moved to [$buffer getName]"
+    }
+  }
   return $copies
 }
