@@ -27,49 +27,16 @@ global_route -start_incremental
 # leaves twice as wide read under 45 ps.
 source flow/lib/leaves.tcl
 set clock_slew_limit 60
-# Liberty's transition limit is 320 ps; the new routes get 40 ps
-set eco_slew_limit 280
 split_slow_leaves $clock_slew_limit 10.0 eco_leaf_clkbuf
 
-# Estimate the nets that the split and repair make or change from their
-# placement, and time the others on their extracted wires
-estimate_parasitics -placement
-foreach corner $loaded_corners {
-  read_spef -corner $corner [file join $build_dir eco_start.spef]
-}
-
-# Bring the registers back to the hardened blocks' clock pins plus the
-# blocks' own latency, which the routed blocks' views can have moved
-# since the tree was built. The feed's first buffer and the registers'
-# tree hang on the clock port's net.
-if {[info exists block_clock_feed] && $block_clock_feed} {
-  source flow/lib/feed.tcl
-  set clock_name [lindex $block_clock_pins 0]
-  set port_net [[$block findBTerm $clock_name] getNet]
-  set feed_load [[$block findInst feed_clkbuf_1] findITerm A]
-  set tree_loads {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal] && $iterm ne $feed_load} {
-      lappend tree_loads $iterm
-    }
-  }
-  set block_pins {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $hard_blocks} {
-      lappend block_pins [$inst findITerm $clock_name]
-    }
-  }
-  # Number the new delay buffers above every instance count, clear of
-  # the tree stage's names
-  set feed_buffers [llength [$block getInsts]]
-  match_block_latency $clock_name $tree_loads $feed_load $block_pins [block_latency]
-}
-
-# Size up the drivers of nets whose slew on the routed wires is over the
-# limit less a margin for the new routes, a step at a time. The flow had
+# Size up the drivers of nets whose slew at a cell pin on the routed wires
+# is over the limit less a margin for the new routes, a step at a time,
+# before the estimates below take up the changes. The flow had
 # repaired slew only on placement estimates; repair_design on the routed
 # top of the second pass found none of the 18 pins over Liberty's limit
 # that sign-off found there.
+
+# Whether a cell is kept out of repair
 proc kept_out {cell_name} {
   foreach pattern $::dont_use_patterns {
     if {[string match $pattern $cell_name]} {
@@ -110,6 +77,9 @@ proc upsize_slew_drivers {limit rounds} {
       set worst 0
       set driver ""
       foreach pin [get_pins -quiet -of_objects $net] {
+        if {![string match *_ASAP7_* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]} {
+          continue
+        }
         set worst [expr {max($worst, [get_property $pin slew_max])}]
         if {[get_property $pin direction] eq "output"} {
           set driver $pin
@@ -139,7 +109,42 @@ proc upsize_slew_drivers {limit rounds} {
     }
   }
 }
-upsize_slew_drivers $eco_slew_limit 3
+# Liberty's transition limit is 320 ps; the new routes get 40 ps of it
+upsize_slew_drivers 280 3
+
+# Estimate the nets that the split and repair make or change from their
+# placement, and time the others on their extracted wires
+estimate_parasitics -placement
+foreach corner $loaded_corners {
+  read_spef -corner $corner [file join $build_dir eco_start.spef]
+}
+
+# Bring the registers back to the hardened blocks' clock pins plus the
+# blocks' own latency, which the routed blocks' views can have moved
+# since the tree was built. The feed's first buffer and the registers'
+# tree hang on the clock port's net.
+if {[info exists block_clock_feed] && $block_clock_feed} {
+  source flow/lib/feed.tcl
+  set clock_name [lindex $block_clock_pins 0]
+  set port_net [[$block findBTerm $clock_name] getNet]
+  set feed_load [[$block findInst feed_clkbuf_1] findITerm A]
+  set tree_loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $feed_load} {
+      lappend tree_loads $iterm
+    }
+  }
+  set block_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $hard_blocks} {
+      lappend block_pins [$inst findITerm $clock_name]
+    }
+  }
+  # Number the new delay buffers above every instance count, clear of
+  # the tree stage's names
+  set feed_buffers [llength [$block getInsts]]
+  match_block_latency $clock_name $tree_loads $feed_load $block_pins [block_latency]
+}
 
 # Repair setup by sizing, threshold and pin swaps. Rebuffering and
 # buffer removal on the routed nets stopped with RSZ-0074 (a net whose
