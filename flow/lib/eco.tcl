@@ -27,7 +27,21 @@ global_route -start_incremental
 # leaves twice as wide read under 45 ps.
 source flow/lib/leaves.tcl
 set clock_slew_limit 60
+# Nets whose pins the steps below change, whose extracted wires no longer
+# hold
+set eco_changed_nets {}
+set clock_pin_counts {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_pin_counts [$net getName] [llength [$net getITerms]]
+  }
+}
 split_slow_leaves $clock_slew_limit 10.0 eco_leaf_clkbuf
+dict for {name count} $clock_pin_counts {
+  if {[llength [[$block findNet $name] getITerms]] != $count} {
+    lappend eco_changed_nets $name
+  }
+}
 
 # Size up the drivers of nets whose slew at a cell pin on the routed wires
 # is over the limit less a margin for the new routes, a step at a time,
@@ -74,6 +88,9 @@ proc upsize_slew_drivers {limit rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set drivers {}
     foreach net [get_nets *] {
+      if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+      }
       set worst 0
       set driver ""
       foreach pin [get_pins -quiet -of_objects $net] {
@@ -112,11 +129,133 @@ proc upsize_slew_drivers {limit rounds} {
 # Liberty's transition limit is 320 ps; the new routes get 40 ps of it
 upsize_slew_drivers 280 3
 
+# Buffer the loads that still read over the limit, which sizing leaves to
+# the wire. In the second pass the top's scan inputs ran from the west edge
+# to the engines' pins on single M4 wires of up to 10.5 kOhm, 2.7 ns of
+# slew at the engine pins, where the engine's view sets no limit for
+# sign-off to read. A net with one load gets a chain of repeaters evenly
+# on the straight line from driver to load; a net with several gets one
+# buffer for its slow loads, half way from the driver to their centre,
+# since a weak driver as well as a long wire can be the cause. The
+# legalizer below moves them onto rows.
+proc db_pin_xy {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  lassign [$iterm getAvgXY] found x y
+  return [list [microns $x] [microns $y]]
+}
+proc buffer_slow_loads {limit spacing buffer} {
+  set added 0
+  foreach net [get_nets *] {
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set slow {}
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+        continue
+      }
+      lappend loads $pin
+      set slew [get_property $pin slew_max]
+      if {$slew > $limit} {
+        lappend slow $pin
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$driver eq "" || ![llength $slow]} {
+      continue
+    }
+    lassign [db_pin_xy $driver] driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach pin $slow {
+      lassign [db_pin_xy $pin] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set load_x [expr {$sum_x / [llength $slow]}]
+    set load_y [expr {$sum_y / [llength $slow]}]
+    set length [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    set count 1
+    if {[llength $loads] == 1} {
+      set count [expr {max(1, int($length / $spacing))}]
+    }
+    set targets $slow
+    for {set index $count} {$index >= 1} {incr index -1} {
+      set fraction [expr {double($index) / ($count + 1)}]
+      set name eco_repeater_[incr added]
+      # The command makes the name unique by a suffix, so the pin is
+      # found from the instance that it returns
+      set inserted [insert_buffer -buffer_cell $buffer -load_pins $targets -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {$driver_x + $fraction * ($load_x - $driver_x)}] [expr {$driver_y + $fraction * ($load_y - $driver_y)}]]]
+      set targets [get_pins -of_objects $inserted -filter "direction == input"]
+    }
+    lappend ::eco_changed_nets [get_full_name $net]
+    puts [format "eco: %s read %.1f ps at %d of %d loads %.1f um from its driver, %d buffers" \
+      [get_full_name $net] $worst [llength $slow] [llength $loads] $length $count]
+  }
+  puts "eco: $added buffers for slow loads"
+}
+buffer_slow_loads 280 100.0 $balance_buffer
+
+# Copy a SPEF without the named nets, whose names may differ from the
+# SPEF's in their escapes
+proc drop_spef_nets {in out names} {
+  set wanted {}
+  foreach name $names {
+    dict set wanted [string map {\\ ""} $name] 1
+  }
+  set ids {}
+  set in_map 0
+  set skip 0
+  set dropped 0
+  set source [open $in r]
+  set sink [open $out w]
+  while {[gets $source line] >= 0} {
+    if {$skip} {
+      if {[string match {\*END*} $line]} {
+        set skip 0
+      }
+      continue
+    }
+    if {[string match {\*NAME_MAP*} $line]} {
+      set in_map 1
+    } elseif {$in_map && [regexp {^(\*[0-9]+)\s+(\S+)} $line -> id name]} {
+      if {[dict exists $wanted [string map {\\ ""} $name]]} {
+        dict set ids $id 1
+      }
+    } elseif {[regexp {^\*D_NET\s+(\S+)} $line -> id]} {
+      set in_map 0
+      if {[dict exists $ids $id]} {
+        set skip 1
+        incr dropped
+        continue
+      }
+    } elseif {[string match {\*PORTS*} $line]} {
+      set in_map 0
+    }
+    puts $sink $line
+  }
+  close $source
+  close $sink
+  if {$dropped != [dict size $wanted]} {
+    error "drop_spef_nets: dropped $dropped of [dict size $wanted] nets from $in"
+  }
+}
+
 # Estimate the nets that the split and repair make or change from their
-# placement, and time the others on their extracted wires
+# placement, and time the others on their extracted wires, leaving out
+# those whose pins changed above
 estimate_parasitics -placement
+set kept_spef [file join $build_dir eco_kept.spef]
+drop_spef_nets [file join $build_dir eco_start.spef] $kept_spef $eco_changed_nets
+puts "eco: [llength $eco_changed_nets] changed nets estimated from placement"
 foreach corner $loaded_corners {
-  read_spef -corner $corner [file join $build_dir eco_start.spef]
+  read_spef -corner $corner $kept_spef
 }
 
 # Bring the registers back to the hardened blocks' clock pins plus the
