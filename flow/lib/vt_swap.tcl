@@ -103,5 +103,72 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 puts "vt_swap: $swapped cells on the fastest flavour"
+
+# Slow the logic on the path to each endpoint whose hold slack is under
+# the margin by one flavour (SLVT to LVT, LVT to RVT), and take back each
+# swap whose cell then starts a setup miss. The margin covers what this
+# stage's timing and sign-off's part on: on the clean run's engine this
+# stage read +2.9 ps of hold at FF where sign-off read -1.5 ps on the same
+# scan input path.
+set hold_vt_margin 5
+set slower_flavour {SL L L R}
+proc slower_cell {master} {
+  foreach {suffix slower} $::slower_flavour {
+    if {[string match "*_ASAP7_75t_$suffix" $master]} {
+      set cell [get_lib_cells -quiet */[string range $master 0 end-[string length $suffix]]$slower]
+      if {[llength $cell]} {
+        return [lindex $cell 0]
+      }
+    }
+  }
+  return ""
+}
+set slowed 0
+for {set round 0} {$round < 3} {incr round} {
+  set candidates {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_vt_margin] {
+    foreach pin [[$end path] pins] {
+      if {[string first / [get_full_name $pin]] >= 0} {
+        set inst [$pin instance]
+        dict set candidates [get_full_name $inst] $inst
+      }
+    }
+  }
+  set changed {}
+  dict for {name inst} $candidates {
+    set db_inst [sta::sta_to_db_inst $inst]
+    set master [[$db_inst getMaster] getName]
+    set slower [slower_cell $master]
+    if {$slower ne "" && ![string match {*DF*} $master] && ![string match ICG* $master] && ![drives_clock $db_inst]} {
+      replace_cell $inst $slower
+      lappend changed [list $inst $master]
+    }
+  }
+  if {![llength $changed]} {
+    break
+  }
+  read_routed
+  set kept 0
+  foreach entry $changed {
+    lassign $entry inst master
+    set worst 1e9
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set worst [expr {min($worst, [get_property $pin slack_max])}]
+    }
+    if {$worst < 0} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    } else {
+      incr kept
+    }
+  }
+  read_routed
+  incr slowed $kept
+  puts [format "vt_swap: hold round %d kept %d of %d slower swaps, setup %.1f ps, hold %.1f ps" $round $kept [llength $changed] \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+  if {!$kept} {
+    break
+  }
+}
+puts "vt_swap: $slowed cells one flavour slower for hold"
 report_stage vt_swap
 save_stage vt_swap
