@@ -43,6 +43,12 @@ Run                     Commit  Level           Stage     WNS (ps)  TNS (ps) Hol
 :doc:`second-pass`      3c8f4ca top             tree      +10.1     0        +9.0    not run  not run -
 :doc:`second-pass`      3c8f4ca top             glob. rt. -93.4     -7,330   -72.1   0        not run -
 :doc:`second-pass`      3c8f4ca top             sign-off  -128.7    -756     -108.8  0        not run -
+:doc:`third-pass`       e4d8a6f engine          glob. rt. -72.2     -5,475   -16.9   0        not run -
+:doc:`third-pass`       e4d8a6f engine          routed    -10.5     -75      +2.1    0        not run -
+:doc:`third-pass`       e4d8a6f engine          sign-off  +0.4      0        -1.5    0        0       6,929
+:doc:`third-pass`       387dc49 engine          sign-off  +0.4      0        +2.7    0        0       6,929
+:doc:`third-pass`       e4d8a6f top             glob. rt. -57.2     -14,485  -30.8   0        not run -
+:doc:`third-pass`       387dc49 top             sign-off  -4.0      not read -87.7   0        not read -
 ======================= ======= =============== ========= ========= ======== ======= ======== ======= ===============
 
 Sign-off rows are the sign-off command's figures on the routed layout,
@@ -51,6 +57,9 @@ with its DRC marker count. The first-full-pass rows come from the clean
 commit 568796d's files, with the flow of the named commit; the top's rows
 read the engine's view from its tree stage. The top's global route read the
 database of the 8c01fb8 tree row, before the second hold pass.
+The third-pass engine rows come from the clean ``make signoff`` of that
+pass, whose checkout moved forward as its record says; its top rows come
+from a scratch checkout laid out on the second pass's engine views.
 
 The engine row of commit a999a44
 was placed with a working copy of ``flow/vtx_engine/floorplan.tcl`` that

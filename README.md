@@ -16,15 +16,15 @@ its two vertex stores and reciprocal table, and the three track stores on the
 south edge, with every port on the north edge.
 
 **Status: not signed off.** The RTL is frozen. Both levels have every
-stage from synthesis to GDS. The second pass (`runs/second-pass.rst`) laid
-both out again, stage by stage with `make` in scratch checkouts: the engine
-from the files of commits c8ac486 and 6367c9a, the top from those of
-commits 3c8f4ca and c8ac486. The engine's sign-off ends SIGNOFF OPEN:
-every check passes but the clock-pin slew of one leaf, which stands in the
-pending list. The top's sign-off ran on its routed layout before
-its ECO stage, and the ECO stage was still routing when the session ended.
-What each level misses stands in `signoff/pending`. See "Closed and open"
-below.
+stage from synthesis to GDS. The third pass (`runs/third-pass.rst`) started
+the clean `make signoff` of one commit: the engine was built in it from an
+empty `build/` through sign-off, and its sign-off reads SIGNOFF PASS.
+The clean run's top did not fit in the session; the top was laid out once
+more on the second pass's engine views in a scratch checkout, and its
+sign-off had not finished when these files were written: its reports
+read setup -4.0 ps at SS and hold down to -87.7 ps at FF, and no pin over
+the slew limit. What each level misses stands in
+`signoff/pending`. See "Closed and open" below.
 
 ## RTL freeze
 
@@ -43,17 +43,17 @@ table.
 | Coverage, top | 90% of lines and branches | 99.5% of lines, 98.9% of branches | `--only coverage`, RTL of commit 85b0292 |
 | Mutants caught, engine | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `--only mutants`, commit 85b0292 (`runs/mutants.rst`) |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `--only mutants`, commit 85b0292 |
-| Engine setup slack at SS, routed | at least 0 | +0.17 ps | `signoff run signoff/vtx_engine.toml` of the second pass's engine (threshold swaps of commit 6367c9a), `runs/second-pass.rst` |
-| Engine hold slack, routed | at least 0 | +3.2 ps at FF | same run |
-| Engine static IR drop | 1.5% of 2.5% | VDD 0.82%, VSS 0.68% | same run |
+| Engine setup slack at SS, routed | at least 0 | +0.42 ps | `make signoff-engine` in the clean `make signoff` clone, commit ec687a2 (`runs/third-pass.rst`) |
+| Engine hold slack, routed | at least 0 | +2.7 ps at FF | same run |
+| Engine static IR drop | 1.5% of 2.5% | VDD 0.817%, VSS 0.675% | same run |
 | Engine DRC, LVS, routing, equivalence, gate-level bench, faults | clean | pass; 0 router violations | same run |
-| Engine clock tree | the limits' | port registers within 16.9 ps of their mean; clock-pin slew 88.6 ps at TT on 10 pins against 60 ps (open) | same run |
-| Engine sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, clocks open | same run |
+| Engine clock tree | the limits' | port registers within 13.5 ps of their mean; clock-pin slew 47.5 ps at TT against 60 ps | same run |
+| Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks pass; frozen, antenna, rebuilt and levels not applicable) | same run |
 | Engine power on the workload | none | 48.8 mW (SRAM power estimated) | same run |
-| Top setup slack at SS, routed | at least 0 | -128.7 ps, 19 endpoints (open) | `signoff run signoff/honeyeater_vtx.toml` of the second pass's top before its ECO stage |
-| Top hold slack, routed | at least 0 | -111.6 ps at FF, paths into the engines (open) | same run |
-| Top static IR drop | 1.0% of 2.5% | VSS 12.85% (open), VDD within the limit | same run |
-| Top LVS, clock tree, RTL match, equivalence, gate-level bench, size, placement, grid, power | pass | pass | same run |
+| Top setup slack at SS, routed | at least 0 | -4.0 ps, two link inputs (open) | timing reports of `signoff run signoff/honeyeater_vtx.toml` on the third pass's top (files of commit 387dc49, second pass's engine views), read before the run finished (`runs/third-pass.rst`) |
+| Top hold slack, routed | at least 0 | -50.1 ps at SS, -56.8 ps at TT, -87.7 ps at FF (open) | same run |
+| Top static IR drop | 1.0% of 2.5% | not yet measured on the third pass; VSS 12.85% on the second pass's top, whose cause the third pass's floorplan mends (open) | same run; second pass's sign-off |
+| Top LVS, clock tree, RTL match, equivalence, gate-level bench, grid, mutants | pass | pass; slew at most 0.292 ns against 0.32 ns in the timing reports | same run |
 | Engine cells | 27,000 estimate, 54,000 ceiling | 43,518 logic cells after synthesis (1.61 times the estimate) | CI run of commit 568796d |
 | Top cells (own logic) | 16,000 estimate, 32,000 ceiling | 36,854 logic cells after synthesis, over the ceiling (open) | CI run of commit 568796d |
 | Engine outline | about 1.6:1 | 160.5 x 100.4 um core, 164.9 x 104.8 um die | engine floorplan, commit 9a7b2ac |
@@ -63,11 +63,12 @@ table.
 
 ![Routed quadrant engine](runs/images/vtx_engine_final.png)
 
-The routed quadrant engine of the second pass, with every wire drawn.
+The routed quadrant engine of the third pass's clean `make signoff` (commit
+387dc49's threshold swaps), with every wire drawn.
 
 ![Routed top](runs/images/honeyeater_vtx_final.png)
 
-The routed top of the second pass before its ECO stage: the four engines
+The routed top of the third pass (on the second pass's engine views): the four engines
 (as their abstracts) in a row on the south edge, the event buffers and sine
 table at the west end, the candidate list at the east end, and the spine
 above the engines.
@@ -99,6 +100,15 @@ Closed:
   register tree matched to the engines' own latency.
 - The top's RTL match: the ranked lists' registers, which synthesis maps as
   wide memory rows, are matched by proof (`[[retimed]]`).
+- The engine, signed off: SIGNOFF PASS in the clean `make signoff` clone
+  (commit ec687a2), setup +0.42 ps at SS, hold +2.7 ps at FF, clock-pin
+  slew 47.5 ps at TT, IR drop 0.817%, DRC 0 and LVS clean.
+- Repair on the routed database: the ECO stage splits clock leaves whose
+  register pins read over 60 ps on the routed wires (the engine's clock-pin
+  slew went from 88.6 ps to 47.5 ps at TT), sizes up drivers and buffers
+  loads over 280 ps (the top's scan inputs had read up to 1.7 ns at the
+  engine pins), and the threshold-swap stage also slows paths under 5 ps of
+  hold by one flavour.
 - The project's own checks: four-state simulation, scan shift (Verilator,
   Icarus on request), flat timing, clock arrivals at the engine pins, the
   IR-drop sum, SLVT share, utilization and cell counts, each seen to fail on
@@ -107,20 +117,21 @@ Closed:
 Open:
 - The design is not signed off; `signoff/pending` lists every miss seen
   with its figure.
-- Engine: clock-pin slew at TT on one spread leaf of the lane clock (88.6 ps
-  against 60 ps on 10 pins). The fix, moving far registers to nearer leaves
-  in the tree stage as the top does, needs a new engine layout.
-- Top: its sign-off ran on the layout before its ECO stage, and missed
-  setup (-128.7 ps, 19 endpoints), hold on the engine inputs (-108.8 ps at
-  FF) and the slew limit on 18 pins; the ECO stage, which re-matches the
-  register tree to the routed engine and repairs setup and hold, was still
-  routing when the session ended. The top's layout through detailed routing
-  read the first pass's engine views.
-- The project's flat timing, clock-arrival and IR-sum checks and the top's
-  scan shift have not run on the second pass's layouts.
-- The second pass was run stage by stage, not as one `make signoff` from a
-  clean checkout; a clean run lays the top out on the second engine's
-  views from the start.
+- Top: the third pass's sign-off (on the second pass's engine views) had not
+  finished when these files were written; its timing reports read setup
+  -4.0 ps at SS on two link inputs and hold -50.1 ps at SS, -56.8 ps at TT
+  and -87.7 ps at FF. Its IR drop, the test of the floorplan's row
+  keep-out above the engines, was not yet measured.
+- Top: hold does not converge through the ECO stage. Its repair before the
+  reroute read +10.0 ps of hold and the rerouted top -60.1 ps, because the
+  reroute lays the register tree's wires anew: at FF two leaf buffers read
+  90 to 102 ps of delay behind one 2.0 kOhm segment of the net above them.
+  The tree's nets need routing of their own (short, on the upper layers,
+  kept through the ECO's reroute) before more hold buffers can hold.
+- The clean `make signoff` of one commit has built and signed off the
+  engine; its top was stopped at the tree repair and has not run, nor have
+  the project's flat timing, clock-arrival and IR-sum checks, the top's
+  scan shift and the four-state run on the third pass's layouts.
 - The top's own logic is over the planned cell ceiling.
 - Review findings not mended: synthesis keeps every register (a blanket keep
   in `flow/lib/synth.tcl`); moving the keep into the RTL was measured
@@ -128,7 +139,12 @@ Open:
   +32.9 ps against +50.0 ps) and not landed, because the top's placed slack
   fell. The update's 18-bit clamp still stands beside the package's saturate
   functions, and its shared version costs about 600 engine cells after
-  mapping.
+  mapping. The ECO stage finds the top's clock feed by the instance name
+  `feed_clkbuf_1`, which ties it to the tree stage's naming. The tree
+  stage's leaf scan and the leaf split of the ECO stage repeat the same
+  nine-line loop over buffered clock nets (`flow/lib/leaves.tcl`); folding
+  it into one procedure changes the tree stage's inputs and so waits for
+  the next layout from the tree stage.
 - ECO revisions and their sign-off configurations are not started.
 
 ## Using the repository
