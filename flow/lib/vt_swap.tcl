@@ -51,65 +51,73 @@ proc drives_clock {db_inst} {
   return 0
 }
 
-# Swap the logic on the worst path to each failing endpoint, then take
-# back each swap whose cell now starts a hold miss, until setup is met or
-# a round swaps nothing
-set swapped 0
-for {set round 0} {$round < 6} {incr round} {
-  set candidates {}
-  foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
-    foreach pin [[$end path] pins] {
-      if {[string first / [get_full_name $pin]] >= 0} {
-        set inst [$pin instance]
-        dict set candidates [get_full_name $inst] $inst
+# Swap the logic on the worst path to each endpoint under slack_max on one
+# side (max for setup, min for hold) to the cell that pick names, then
+# take back each swap whose cell now starts a miss on the other side,
+# round by round until a round keeps nothing. Returns the swaps kept.
+proc swap_rounds {path_delay slack_max pick rounds label} {
+  set guard [expr {$path_delay eq "max" ? "slack_min" : "slack_max"}]
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set candidates {}
+    foreach end [find_timing_paths -path_delay $path_delay -group_path_count 500 -endpoint_path_count 1 -slack_max $slack_max] {
+      foreach pin [[$end path] pins] {
+        if {[string first / [get_full_name $pin]] >= 0} {
+          set inst [$pin instance]
+          dict set candidates [get_full_name $inst] $inst
+        }
       }
     }
-  }
-  set changed {}
-  dict for {name inst} $candidates {
-    set db_inst [sta::sta_to_db_inst $inst]
-    set master [[$db_inst getMaster] getName]
-    set faster [fastest_flavour $master]
-    if {$faster ne "" && ![string match {*DF*} $master] && ![string match ICG* $master] && ![drives_clock $db_inst]} {
-      replace_cell $inst $faster
-      lappend changed [list $inst $master]
+    set changed {}
+    dict for {name inst} $candidates {
+      set db_inst [sta::sta_to_db_inst $inst]
+      set master [[$db_inst getMaster] getName]
+      set swap [$pick $master]
+      if {$swap ne "" && ![string match {*DF*} $master] && ![string match ICG* $master] && ![drives_clock $db_inst]} {
+        replace_cell $inst $swap
+        lappend changed [list $inst $master]
+      }
+    }
+    if {![llength $changed]} {
+      break
+    }
+    # Read the extracted wires again, since a swap makes the timer
+    # estimate the swapped cell's nets afresh although their wires stay
+    read_routed
+    set kept 0
+    foreach entry $changed {
+      lassign $entry inst master
+      set worst 1e9
+      foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set worst [expr {min($worst, [get_property $pin $guard])}]
+      }
+      if {$worst < 0} {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      } else {
+        incr kept
+      }
+    }
+    read_routed
+    incr total $kept
+    puts [format "vt_swap: %s %d kept %d of %d %s, setup %.1f ps, hold %.1f ps" [lindex $label 0] $round $kept \
+      [llength $changed] [lindex $label 1] [sta::worst_slack -max] [sta::worst_slack -min]]
+    if {!$kept} {
+      break
     }
   }
-  if {![llength $changed]} {
-    break
-  }
-  # Read the extracted wires again, since a swap makes the timer estimate
-  # the swapped cell's nets afresh although their wires stay as they are
-  read_routed
-  set kept 0
-  foreach entry $changed {
-    lassign $entry inst master
-    set worst 1e9
-    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-      set worst [expr {min($worst, [get_property $pin slack_min])}]
-    }
-    if {$worst < 0} {
-      replace_cell $inst [lindex [get_lib_cells */$master] 0]
-    } else {
-      incr kept
-    }
-  }
-  read_routed
-  incr swapped $kept
-  puts [format "vt_swap: round %d kept %d of %d swaps, setup %.1f ps, hold %.1f ps" $round $kept [llength $changed] \
-    [sta::worst_slack -max] [sta::worst_slack -min]]
-  if {!$kept} {
-    break
-  }
+  return $total
 }
+
+# Setup: the logic on failing paths to the fastest flavour, each swap
+# that starts a hold miss taken back
+set swapped [swap_rounds max 0 fastest_flavour 6 {round swaps}]
 puts "vt_swap: $swapped cells on the fastest flavour"
 
-# Slow the logic on the path to each endpoint whose hold slack is under
-# the margin by one flavour (SLVT to LVT, LVT to RVT), and take back each
-# swap whose cell then starts a setup miss. The margin covers what this
-# stage's timing and sign-off's part on: on the clean run's engine this
-# stage read +2.9 ps of hold at FF where sign-off read -1.5 ps on the same
-# scan input path.
+# Hold: the logic on paths whose hold slack is under the margin one
+# flavour slower (SLVT to LVT, LVT to RVT), each swap that starts a setup
+# miss taken back. The margin covers what this stage's timing and
+# sign-off's part on: on the clean run's engine this stage read +2.9 ps of
+# hold at FF where sign-off read -1.5 ps on the same scan input path.
 set hold_vt_margin 5
 set slower_flavour {SL L L R}
 proc slower_cell {master} {
@@ -123,52 +131,7 @@ proc slower_cell {master} {
   }
   return ""
 }
-set slowed 0
-for {set round 0} {$round < 3} {incr round} {
-  set candidates {}
-  foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_vt_margin] {
-    foreach pin [[$end path] pins] {
-      if {[string first / [get_full_name $pin]] >= 0} {
-        set inst [$pin instance]
-        dict set candidates [get_full_name $inst] $inst
-      }
-    }
-  }
-  set changed {}
-  dict for {name inst} $candidates {
-    set db_inst [sta::sta_to_db_inst $inst]
-    set master [[$db_inst getMaster] getName]
-    set slower [slower_cell $master]
-    if {$slower ne "" && ![string match {*DF*} $master] && ![string match ICG* $master] && ![drives_clock $db_inst]} {
-      replace_cell $inst $slower
-      lappend changed [list $inst $master]
-    }
-  }
-  if {![llength $changed]} {
-    break
-  }
-  read_routed
-  set kept 0
-  foreach entry $changed {
-    lassign $entry inst master
-    set worst 1e9
-    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-      set worst [expr {min($worst, [get_property $pin slack_max])}]
-    }
-    if {$worst < 0} {
-      replace_cell $inst [lindex [get_lib_cells */$master] 0]
-    } else {
-      incr kept
-    }
-  }
-  read_routed
-  incr slowed $kept
-  puts [format "vt_swap: hold round %d kept %d of %d slower swaps, setup %.1f ps, hold %.1f ps" $round $kept [llength $changed] \
-    [sta::worst_slack -max] [sta::worst_slack -min]]
-  if {!$kept} {
-    break
-  }
-}
+set slowed [swap_rounds min $hold_vt_margin slower_cell 3 {{hold round} {slower swaps}}]
 puts "vt_swap: $slowed cells one flavour slower for hold"
 report_stage vt_swap
 save_stage vt_swap
