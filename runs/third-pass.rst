@@ -220,3 +220,38 @@ func mode, -87.7 ps at FF in shift mode (``scan_in[1]`` into
 ``u_engine0``), and the worst slew 0.292 ns at SS, 0.278 ns at TT and
 0.275 ns at FF against 0.32 ns. Its IR drop, slack verdict, DRC and the
 rest were not read.
+
+Report excerpts
+---------------
+
+Engine, last line of ``signoff run signoff/vtx_engine.toml -j 8``
+(clean clone, commit ec687a2)::
+
+    SIGNOFF PASS vtx_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Engine, global route (``build/vtx_engine/global_route.log``)::
+
+    Total          2095889        496197           23.67%             0 /  0 /  0
+
+Top, global route (``build/honeyeater_vtx/global_route.log``)::
+
+    Total          9039902        834831            9.23%             0 /  0 /  0
+
+Top, worst hold path at SS in func mode (sign-off's
+``timing/func/SS/hold.rpt``, lines kept: the launch and capture clock's
+last buffers and the totals)::
+
+    Startpoint: u_collector.beat_low[16]$_DFF_P_
+    Endpoint: u_event_info.read_ptr[0]$_SDFFE_PN0P_
+         2   15.5147    0.0311    0.0289    0.5225 ^ clkbuf_leaf_6_clk/Y (BUFx8_ASAP7_75t_L)
+         1    0.9898    0.0206    0.0456    0.5682 ^ u_collector.u_insert_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+                        0.0163    0.0002    0.6573 ^ u_collector.beat_low[16]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                            0.7935   data arrival time
+         9    9.2996    0.0290    0.1059    0.8665 ^ clkbuf_leaf_221_clk_regs/Y (BUFx8_ASAP7_75t_L)
+                        0.0297    0.0025    0.8689 ^ u_event_info.read_ptr[0]$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+                                            0.8435   data required time
+                                           -0.0501   slack (VIOLATED)
+
+The capture register's clock arrives 211.6 ps after the launch
+register's; the leaf buffer ``clkbuf_leaf_221_clk_regs`` alone reads
+105.9 ps.
