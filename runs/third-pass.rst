@@ -153,6 +153,12 @@ the engine's sign-off ran once more on the same build:
 SIGNOFF PASS, 30 checks passing (frozen, antenna, rebuilt and levels not
 applicable), in 1,592 s.
 
+Commit 0b2bbb0 folds the threshold-swap stage's two loops into one
+procedure. Run on the clean run's ECO database at 8 threads, it wrote a
+``vt_swap.odb`` byte for byte equal to the signed-off one, with the same
+log lines; since the stage's script changed, ``make`` in the clean clone
+will run that stage and the ones after it again.
+
 The engine's scan shift (``make scan-shift SCAN_LEVELS=vtx_engine``, in
 Verilator) passed on the final netlist of the first threshold swaps: 4
 chains of 1,247 flops each. The later swaps change cell flavours only. It
