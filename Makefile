@@ -206,7 +206,10 @@ $(T)/place.odb: $(T)/place.stamp
 # checks. The top is laid out on the routed engine's views, beside the
 # engine's sign-off, and its own run comes after the engine's, whose
 # result its levels check reads. Each part runs even when one before it
-# fails, and the target fails if any did.
+# fails, and the target fails if any did. SIGNOFF_FLAGS=--record renews
+# the levels' rows of runs/signoff.csv, to be committed after a change
+# that moves the figures.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-engine signoff-top
 signoff:
 	status=0; \
@@ -217,11 +220,11 @@ signoff:
 	exit $$status
 
 signoff-engine: engine
-	start=$$(date +%s); $(SIGNOFF) run signoff/$(ENGINE).toml -j $(THREADS); status=$$?; \
+	start=$$(date +%s); $(SIGNOFF) run signoff/$(ENGINE).toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	  echo "signoff $$(($$(date +%s) - start)) s" >> $(E)/stage_times.txt; exit $$status
 
 signoff-top: top
-	start=$$(date +%s); $(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS); status=$$?; \
+	start=$$(date +%s); $(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	  echo "signoff $$(($$(date +%s) - start)) s" >> $(T)/stage_times.txt; exit $$status
 
 # Own checks: flow, floorplan and scan, and targets signoff does not
