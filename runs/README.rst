@@ -48,7 +48,7 @@ Run                     Commit  Level           Stage     WNS (ps)  TNS (ps) Hol
 :doc:`third-pass`       e4d8a6f engine          sign-off  +0.4      0        -1.5    0        0       6,929
 :doc:`third-pass`       387dc49 engine          sign-off  +0.4      0        +2.7    0        0       6,929
 :doc:`third-pass`       e4d8a6f top             glob. rt. -57.2     -14,485  -30.8   0        not run -
-:doc:`third-pass`       387dc49 top             sign-off  -4.0      not read -87.7   0        not read -
+:doc:`third-pass`       387dc49 top             sign-off  -4.0      -28      -87.7   0        0       -
 ======================= ======= =============== ========= ========= ======== ======= ======== ======= ===============
 
 Sign-off rows are the sign-off command's figures on the routed layout,

@@ -215,17 +215,22 @@ the ECO repaired on the old clock wires does not hold on the new ones.
 The fix belongs to the tree's routing (clock nets kept short and on the
 upper layers before the signal nets), not to more hold buffers.
 
-The top's sign-off (``signoff run signoff/honeyeater_vtx.toml -j 8``, from
-20:35) had not finished when this record was written. Its finished checks
-pass: lock, size, design, structure, bench (16 of 16), equivalence,
-coverage, gate-level bench, mutants, RTL match, corners, crossings, LVS,
-clocks, constraints, SDC and grid. Read from its timing reports: setup
--4.0 ps at SS (input ports ``trk0_tvalid`` and ``trk3_tvalid`` into the
-link receivers' data registers), hold -50.1 ps at SS and -56.8 ps at TT in
-func mode, -87.7 ps at FF in shift mode (``scan_in[1]`` into
-``u_engine0``), and the worst slew 0.292 ns at SS, 0.278 ns at TT and
-0.275 ns at FF against 0.32 ns. Its IR drop, slack verdict, DRC and the
-rest were not read.
+The top's sign-off (``signoff run signoff/honeyeater_vtx.toml -j 8``,
+7,159 s) ended in SIGNOFF FAIL: 25 checks passed, among them lock, size,
+design, structure, bench (16 of 16), equivalence, coverage, gate-level
+bench, mutants, RTL match, corners, crossings, LVS, clocks, constraints,
+SDC, grid, DRC (0 markers), power (35.8 mW), macros and routing. Slack is
+open: setup -4.0 ps at SS (13 of 19,021 endpoints, 28.3 ps in all; input
+ports ``trk0_tvalid`` and ``trk3_tvalid`` into the link receivers' data
+registers), hold -50.1 ps at SS and -56.8 ps at TT in func mode, -87.7 ps
+at FF in shift mode (``scan_in[1]`` into ``u_engine0``; 1,480 endpoints,
+39.2 ns in all). Electrical and IR failed only on their pending rows,
+which no longer had anything to cover: the worst slew read 0.292 ns at SS
+against 0.32 ns, and the static IR drop VDD 0.578% and VSS 0.558% against
+the top's 1.0% share, where the second pass read VSS 12.85%; the row
+keep-out above the engines mends that drop. Levels failed because this
+checkout had not signed off the engine whose GDS it streamed (the second
+pass's), and record because ``runs/signoff.csv`` had no row for the top.
 
 Report excerpts
 ---------------
