@@ -164,7 +164,7 @@ Other targets:
 |---|---|
 | `make engine` | `vtx_engine` from synthesis to GDS: floorplan, grid, placement, clock tree, repair, routing, ECO stage, threshold swaps, fill, stream, and its abstract (LEF, Liberty at SS, TT and FF) |
 | `make top` | The same for `honeyeater_vtx`, laid out on the routed engine's views and streamed with its GDS |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on both, then the own checks and simulations below; each stage's time goes to `build/LEVEL/stage_times.txt` |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on both, then the own checks and simulations below; each stage's time goes to `build/LEVEL/stage_times.txt`. `SIGNOFF_FLAGS=--record` renews the levels' rows of `runs/signoff.csv` |
 | `make views` | Hand-off views of both levels under `build/views/` |
 | `make own-checks` | Flat timing of both levels, clock arrivals at the engine pins, the IR-drop sum and the size targets on the final databases |
 | `make scan-shift` | Shift through every scan chain of both levels on the final netlists (`STAGE=place` for an earlier stage) |
