@@ -10,10 +10,59 @@ set block [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# Levels whose reroute below keeps the wires of the nets that the changes
+# leave alone. The engine was signed off with a full reroute; moving it
+# over means laying it out and signing it off again.
+set keep_wires [expr {$::env(BLOCK) in {honeyeater_vtx}}]
+
 # Annotate both corners from one extraction. Extracted with both corners
-# loaded, the engine read setup 92 ps better than sign-off.
-annotate_routed eco_start
+# loaded, the engine read setup 92 ps better than sign-off. Where wires
+# are kept, the extraction is the one that the detailed route stage made
+# after saving its database: extracting in this session rewrites the
+# wires, and the router then found the kept nets' pins unconnected
+# (_00001_ went from 202 wire entries to 38).
+if {$keep_wires} {
+  set start_spef [file join $build_dir detail_route.spef]
+  foreach corner $loaded_corners {
+    read_spef -corner $corner $start_spef
+  }
+} else {
+  annotate_routed eco_start
+  set start_spef [file join $build_dir eco_start.spef]
+}
 report_stage eco_start
+
+# Note each cell's master and place and each routed net's pins before
+# any change, so that only the nets that the changes touch are routed
+# again below
+proc routed_net {net} {
+  return [expr {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]}]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc inst_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+if {$keep_wires} {
+  set eco_cells_before {}
+  foreach inst [$block getInsts] {
+    dict set eco_cells_before [$inst getName] [inst_state $inst]
+  }
+  set eco_nets_before {}
+  foreach net [$block getNets] {
+    if {[routed_net $net]} {
+      dict set eco_nets_before [$net getName] [net_pins $net]
+    }
+  }
+}
 
 # The global router follows the changes from here on: without it, the
 # first cell swap of repair crashed in its database callback.
@@ -252,7 +301,7 @@ proc drop_spef_nets {in out names} {
 # those whose pins changed above
 estimate_parasitics -placement
 set kept_spef [file join $build_dir eco_kept.spef]
-drop_spef_nets [file join $build_dir eco_start.spef] $kept_spef $eco_changed_nets
+drop_spef_nets $start_spef $kept_spef $eco_changed_nets
 puts "eco: [llength $eco_changed_nets] changed nets estimated from placement"
 foreach corner $loaded_corners {
   read_spef -corner $corner $kept_spef
@@ -360,24 +409,73 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 if {[sta::worst_slack -min] < 0} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -allow_setup_violations
 }
+# Legalize the new and resized cells, around the others where their
+# wires are kept
+set locked {}
+if {$keep_wires} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $eco_cells_before $name] &&
+        [lindex [dict get $eco_cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 report_stage eco_repair
 
-# Take the wires off every signal net and route the block again on its
-# global routes, with new global routes for the nets that repair made or
-# changed. The detailed router does not route a changed net alone: with
-# the other wires kept, it laid every guide again on top of them (111,820
-# violations at 30% of its first pass) and in a trial then crashed.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+# Take the wires off the nets to be routed again: where wires are kept,
+# those whose pins, or whose cells' masters or places, changed; the
+# others, the clock tree's among them, keep the wires that the repair
+# above was timed on, and the router passes over a net that has wires in
+# its first round. Taking the wires off every net laid the top's
+# register tree anew: two of its leaf buffers then read 90 to 102 ps at
+# FF behind one 2.0 kOhm segment, where the repair had timed them on the
+# old wires, and hold fell from +10.0 ps to -60.1 ps. Two earlier trials
+# kept the other wires after this session's own extraction had rewritten
+# them: one laid every guide again (111,820 violations at 30% of the
+# first round) and the other found the kept nets' pins unconnected.
+set rerouted {}
+if {$keep_wires} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $eco_cells_before $name] && [dict get $eco_cells_before $name] eq [inst_state $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [routed_net $net]} {
+        dict set rerouted [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[routed_net $net] && !([dict exists $eco_nets_before $name] && [dict get $eco_nets_before $name] eq [net_pins $net])} {
+      dict set rerouted $name 1
+    }
   }
 }
-puts "eco: took the wires off $rerouted nets"
+set taken 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {!$keep_wires || [dict exists $rerouted [$net getName]]} {
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  } else {
+    incr kept
+  }
+}
+puts "eco: took the wires off $taken nets and kept them on $kept"
 global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
 
 # Route the block
