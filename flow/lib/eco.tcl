@@ -430,17 +430,21 @@ check_placement -verbose
 global_connect
 report_stage eco_repair
 
-# Take the wires off the nets to be routed again: where wires are kept,
-# those whose pins, or whose cells' masters or places, changed; the
-# others, the clock tree's among them, keep the wires that the repair
-# above was timed on, and the router passes over a net that has wires in
-# its first round. Taking the wires off every net laid the top's
-# register tree anew: two of its leaf buffers then read 90 to 102 ps at
-# FF behind one 2.0 kOhm segment, where the repair had timed them on the
-# old wires, and hold fell from +10.0 ps to -60.1 ps. Two earlier trials
-# kept the other wires after this session's own extraction had rewritten
-# them: one laid every guide again (111,820 violations at 30% of the
-# first round) and the other found the kept nets' pins unconnected.
+# Take the wires off the nets to be routed again. Where wires are kept,
+# the clock nets whose pins, or whose cells' masters or places, did not
+# change keep the wires that the repair above was timed on, and the
+# router passes over a net that has wires in its first round; every
+# signal net is routed again. Taking the wires off every net laid the
+# top's register tree anew: two of its leaf buffers then read 90 to
+# 102 ps at FF behind one 2.0 kOhm segment, where the repair had timed
+# them on the old wires, and hold fell from +10.0 ps to -60.1 ps.
+# Keeping the unchanged signal nets' wires too (50,689 of 53,162 nets)
+# stopped the router in its third round with DRT-1231 on the scan input
+# of a register beside a hold buffer, a net that had kept its wires.
+# Two earlier trials kept the wires after this session's own extraction
+# had rewritten them: one laid every guide again (111,820 violations at
+# 30% of the first round) and the other found the kept nets' pins
+# unconnected.
 set rerouted {}
 if {$keep_wires} {
   foreach inst [$block getInsts] {
@@ -468,7 +472,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
     continue
   }
-  if {!$keep_wires || [dict exists $rerouted [$net getName]]} {
+  if {!$keep_wires || [$net getSigType] ne "CLOCK" || [dict exists $rerouted [$net getName]]} {
     odb::dbWire_destroy [$net getWire]
     incr taken
   } else {
@@ -478,8 +482,48 @@ foreach net [$block getNets] {
 puts "eco: took the wires off $taken nets and kept them on $kept"
 global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
 
-# Route the block
-detailed_route -output_drc [file join $report_dir eco_drc.rpt] -droute_end_iter 64 -verbose 1
+# A net whose wires are kept goes back to the router if the router stops
+# on one of its pins for want of an access point (DRT-1231). Pin access
+# worked out ahead of the route (pin_access) gave a preferred access
+# point to every standard-cell pin of the kept nets in the trial above,
+# so the pin is known only from the router's message.
+proc take_wires_off_pin_net {iterm} {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    puts "eco: took the wires off [$net getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName], which has no access point"
+    return 1
+  }
+  return 0
+}
+
+# Route the block. Should the router stop on a pin without an access
+# point, that pin's net loses its wires and the route starts again, at
+# most three times. This fallback has not yet been seen to run.
+proc route_eco {report} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {!$::keep_wires || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+      error $message
+    }
+    set split [string last / $pin]
+    set name [string range $pin 0 [expr {$split - 1}]]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL" || ![take_wires_off_pin_net [$inst findITerm [string range $pin [expr {$split + 1}] end]]]} {
+      error $message
+    }
+  }
+  error "eco: the router stopped on pins without access points three times"
+}
+route_eco [file join $report_dir eco_drc.rpt]
 save_stage eco
 
 # Report on the new extraction
