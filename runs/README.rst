@@ -49,6 +49,8 @@ Run                     Commit  Level           Stage     WNS (ps)  TNS (ps) Hol
 :doc:`third-pass`       387dc49 engine          sign-off  +0.4      0        +2.7    0        0       6,929
 :doc:`third-pass`       e4d8a6f top             glob. rt. -57.2     -14,485  -30.8   0        not run -
 :doc:`third-pass`       387dc49 top             sign-off  -4.0      -28      -87.7   0        0       -
+:doc:`fourth-pass`      f44f819 top             glob. rt. -49.4     -14,821  -23.2   0        not run -
+:doc:`fourth-pass`      f44f819 top             routed    -97.7     -2,649   -43.5   0        0       -
 ======================= ======= =============== ========= ========= ======== ======= ======== ======= ===============
 
 Sign-off rows are the sign-off command's figures on the routed layout,
@@ -60,6 +62,9 @@ database of the 8c01fb8 tree row, before the second hold pass.
 The third-pass engine rows come from the clean ``make signoff`` of that
 pass, whose checkout moved forward as its record says; its top rows come
 from a scratch checkout laid out on the second pass's engine views.
+The fourth-pass rows are the top of that clean clone, laid out on the
+signed-off engine's views (the checkout at f44f819 from the floorplan to
+the detailed route; routed rows count the router's violations as DRC).
 
 The engine row of commit a999a44
 was placed with a working copy of ``flow/vtx_engine/floorplan.tcl`` that

@@ -1,0 +1,92 @@
+Fourth pass
+===========
+
+The fourth pass takes up the top's hold miss, which the third pass traced
+to the ECO stage's reroute, and finishes the clean ``make signoff``'s top.
+
+The third pass's finished top sign-off
+--------------------------------------
+
+The third pass's top sign-off (scratch checkout, files of commit 387dc49,
+the second pass's engine views) ended after 7,159 s with SIGNOFF FAIL,
+25 checks passing. Its IR drop read VDD 0.578% and VSS 0.558% against
+the top's 1.0% share (12.85% VSS on the second pass), so the row
+keep-out above the engines mended the drop; its worst slew read 0.292 ns
+against 0.32 ns. Both pending rows were dropped (commit 0abfc7b). Setup
+(-4.0 ps) and hold (-87.7 ps) stayed open; levels failed because that
+checkout had not signed off the engine it streamed, and record because
+``runs/signoff.csv`` had no row for the top.
+
+Why the ECO's reroute moved hold
+--------------------------------
+
+The ECO stage repaired the top to +13.1 ps of setup and +10.0 ps of hold
+on the detailed route's wires and then took the wires off every net and
+routed the block again; the new register tree read -60.1 ps of hold. The
+fix tried here routes again only what the repair changed.
+
+Trials on the third pass's routed top (scratch checkout, detailed-route
+database of the top on the second pass's engine views, 7 threads):
+
+1. Wires kept on every net whose pins, cells and places the repair left
+   alone (50,689 nets; 2,473 routed again, new nets included). The router
+   printed 4,646 ``checkConnectivity break`` errors on kept nets and
+   stopped (2,755 s). Cause, measured in a separate session on the same
+   database: the ECO's own extraction (``extract_parasitics``) rewrites
+   the wires it reads; net ``_00001_`` went from 202 wire entries to 38,
+   ``net6595`` from 651 to 124. The stage now reads the extraction that
+   the detailed-route stage wrote after saving its database.
+2. The same, on the unextracted wires: the router's first round ended
+   with 4,267 violations and its second with 581, where the full reroute
+   of the third pass had 15,755 and 1,768, but the third round stopped at
+   its start with ``[ERROR DRT-1231] Pin u_router.c_fields\[52\]$_DFF_P_/SI
+   does not have access point`` (5,423 s in all). The register's scan net
+   had kept its wires; a hold buffer (``hold14663``) stands diagonally
+   beside the register. ``pin_access`` run ahead of the route on the same
+   database gave a preferred access point to every standard-cell pin of
+   the kept nets (1,700 pins without one, all of them SRAM and engine
+   pins), so the router's failing pin could not be found beforehand.
+
+The stage now keeps the wires of the unchanged clock nets only, so that
+the register tree that the repair was timed on stays, and routes every
+signal net again (commit d8e1715). Should the router stop with DRT-1231
+on a kept clock net's pin, the stage takes that net's wires off and
+routes again; that fallback has not run yet. The engine keeps the full
+reroute it was signed off with.
+
+Clean ``make signoff``: the top
+-------------------------------
+
+The clean clone of the third pass (``/var/cache``) went on with ``make
+top THREADS=8``, its checkout moved from ec687a2 to f44f819, whose
+threshold-swap stage differs only in its procedure layout. The engine's
+threshold-swap stage ran again (617 s) and wrote the same database: its
+final stage did not run, since its input's content was unchanged. The
+top's floorplan stage ran again (24 s) on a changed stamp and wrote the
+same floorplan, so the grid, placement and tree stages were kept. Then,
+at 8 threads:
+
+============== ======= ========= =========== ============
+Stage          Time    WNS (ps)  TNS (ps)    Hold (ps)
+============== ======= ========= =========== ============
+tree repair    285 s   +5.8      0           +0.1
+global route   112 s   -49.4     -14,821     -23.2
+detailed route 6,637 s -97.7     -2,649      -43.5
+============== ======= ========= =========== ============
+
+The first ECO stage on it ran the files of commit e9abfb0 (every
+unchanged net kept) and was stopped in the router's first round once the
+second trial above had stopped with DRT-1231; its repair had read
++13.1 ps of setup and +10.0 ps of hold with 1,280 hold buffers, after it
+put the engine clock pins 60.8 ps later, from 382.1 to 442.9 ps at SS,
+to meet the registers' tree (810.4 ps) less the engine's own 357.9 ps. The
+checkout was moved to commit d8e1715 and ``make top`` started again with
+the engine's views and GDS held back (``make -o``), since the ECO
+script's text changed for both levels while the engine's path through it
+did not. The engine's ECO stage then ran at 8 threads in a scratch
+checkout of d8e1715 on a copy of the clean clone's routed engine (5,384 s,
+0 router violations) and wrote a database byte for byte equal to the
+signed-off one (MD5 44c29d6c7a19c3633675c1c88960c24e); that database,
+its log and its time went into the clean clone, whose ECO stamp was
+renewed by ``make build/vtx_engine/eco.stamp``. The threshold-swap stamp
+that reads it stayed as it was.

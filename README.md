@@ -16,15 +16,16 @@ its two vertex stores and reciprocal table, and the three track stores on the
 south edge, with every port on the north edge.
 
 **Status: not signed off.** The RTL is frozen. Both levels have every
-stage from synthesis to GDS. The third pass (`runs/third-pass.rst`) started
-the clean `make signoff` of one commit: the engine was built in it from an
-empty `build/` through sign-off, and its sign-off reads SIGNOFF PASS.
-The clean run's top did not fit in the session; the top was laid out once
-more on the second pass's engine views in a scratch checkout, and its
-sign-off had not finished when these files were written: its reports
-read setup -4.0 ps at SS and hold down to -87.7 ps at FF, and no pin over
-the slew limit. What each level misses stands in
-`signoff/pending`. See "Closed and open" below.
+stage from synthesis to GDS. The engine is signed off (SIGNOFF PASS) in the
+clean `make signoff` clone of the third pass (`runs/third-pass.rst`). The
+top's last finished sign-off (third pass, laid out on the second pass's
+engine views) read setup -4.0 ps and hold -87.7 ps, its IR drop and slew
+passing; the hold miss came from the ECO stage's full reroute, which laid
+the register tree anew. The fourth pass (`runs/fourth-pass.rst`) keeps the
+clock nets' wires through that reroute and lays out the clean clone's top
+with it; its sign-off had not finished when these files were written.
+What each level misses stands in `signoff/pending`. See "Closed and open"
+below.
 
 ## RTL freeze
 
@@ -50,10 +51,11 @@ table.
 | Engine clock tree | the limits' | port registers within 13.5 ps of their mean; clock-pin slew 47.5 ps at TT against 60 ps | same run |
 | Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks pass; frozen, antenna, rebuilt and levels not applicable) | same run |
 | Engine power on the workload | none | 48.8 mW (SRAM power estimated) | same run |
-| Top setup slack at SS, routed | at least 0 | -4.0 ps, two link inputs (open) | timing reports of `signoff run signoff/honeyeater_vtx.toml` on the third pass's top (files of commit 387dc49, second pass's engine views), read before the run finished (`runs/third-pass.rst`) |
+| Top setup slack at SS, routed | at least 0 | -4.0 ps, two link inputs (open) | `signoff run signoff/honeyeater_vtx.toml` on the third pass's top (files of commit 387dc49, second pass's engine views) (`runs/third-pass.rst`) |
 | Top hold slack, routed | at least 0 | -50.1 ps at SS, -56.8 ps at TT, -87.7 ps at FF (open) | same run |
-| Top static IR drop | 1.0% of 2.5% | not yet measured on the third pass; VSS 12.85% on the second pass's top, whose cause the third pass's floorplan mends (open) | same run; second pass's sign-off |
-| Top LVS, clock tree, RTL match, equivalence, gate-level bench, grid, mutants | pass | pass; slew at most 0.292 ns against 0.32 ns in the timing reports | same run |
+| Top static IR drop | 1.0% of 2.5% | VDD 0.578%, VSS 0.558% (12.85% VSS on the second pass, before the row keep-out above the engines) | same run |
+| Top DRC, power | clean; none | 0 markers on 276 of 1,377 windows; 35.8 mW (SRAM and engine power estimated) | same run |
+| Top LVS, clock tree, RTL match, equivalence, gate-level bench, grid, mutants, slew | pass | pass; slew at most 0.292 ns against 0.32 ns | same run |
 | Engine cells | 27,000 estimate, 54,000 ceiling | 43,518 logic cells after synthesis (1.61 times the estimate) | CI run of commit 568796d |
 | Top cells (own logic) | 16,000 estimate, 32,000 ceiling | 36,854 logic cells after synthesis, over the ceiling (open) | CI run of commit 568796d |
 | Engine outline | about 1.6:1 | 160.5 x 100.4 um core, 164.9 x 104.8 um die | engine floorplan, commit 9a7b2ac |
@@ -117,21 +119,24 @@ Closed:
 Open:
 - The design is not signed off; `signoff/pending` lists every miss seen
   with its figure.
-- Top: the third pass's sign-off (on the second pass's engine views) had not
-  finished when these files were written; its timing reports read setup
-  -4.0 ps at SS on two link inputs and hold -50.1 ps at SS, -56.8 ps at TT
-  and -87.7 ps at FF. Its IR drop, the test of the floorplan's row
-  keep-out above the engines, was not yet measured.
-- Top: hold does not converge through the ECO stage. Its repair before the
-  reroute read +10.0 ps of hold and the rerouted top -60.1 ps, because the
-  reroute lays the register tree's wires anew: at FF two leaf buffers read
-  90 to 102 ps of delay behind one 2.0 kOhm segment of the net above them.
-  The tree's nets need routing of their own (short, on the upper layers,
-  kept through the ECO's reroute) before more hold buffers can hold.
-- The clean `make signoff` of one commit has built and signed off the
-  engine; its top was stopped at the tree repair and has not run, nor have
-  the project's flat timing, clock-arrival and IR-sum checks, the top's
-  scan shift and the four-state run on the third pass's layouts.
+- Top: the third pass's sign-off (on the second pass's engine views) read
+  setup -4.0 ps at SS on two link inputs and hold -50.1 ps at SS,
+  -56.8 ps at TT and -87.7 ps at FF.
+- Top: hold did not converge through the ECO stage's full reroute, which
+  laid the register tree's wires anew (repair +10.0 ps, rerouted -60.1 ps;
+  two leaf buffers read 90 to 102 ps at FF behind one 2.0 kOhm segment).
+  The ECO stage now keeps the unchanged clock nets' wires at the top
+  (commit d8e1715); keeping every unchanged net's wires stopped the router
+  with DRT-1231 on a kept pin beside a hold buffer, and that case's
+  fallback (the pin's net routed again) has not yet run. Its effect on the
+  top's sign-off is not yet measured.
+- The clean `make signoff` clone: the engine is built and signed off; the
+  top was in its ECO stage when these files were written. Its sign-off,
+  the project's flat timing, clock-arrival and IR-sum checks and the top's
+  scan shift have not run on it. The four-state run passed on its RTL.
+  Its make was run with the engine's views and GDS held back (`make -o`)
+  after the ECO script changed, and the engine's ECO stage, run again on
+  the changed script in a scratch checkout, wrote the same database.
 - The top's own logic is over the planned cell ceiling.
 - Review findings not mended: synthesis keeps every register (a blanket keep
   in `flow/lib/synth.tcl`); moving the keep into the RTL was measured
