@@ -90,3 +90,35 @@ signed-off one (MD5 44c29d6c7a19c3633675c1c88960c24e); that database,
 its log and its time went into the clean clone, whose ECO stamp was
 renewed by ``make build/vtx_engine/eco.stamp``. The threshold-swap stamp
 that reads it stayed as it was.
+
+The clean clone's top ECO stage (commit d8e1715, 8 threads, 7,690 s)
+kept the wires of 1,114 unchanged clock nets and routed 50,698 nets again
+(0 router violations), with no DRT-1231. It read setup -76.1 ps, TNS
+-1.02 ns and hold -62.8 ps on its new extraction, where its repair had
+read +13.1 ps and +10.0 ps; the threshold swaps then read +8.1 ps of
+setup and left hold at -62.8 ps. Keeping the clock wires did not bring
+the rerouted top to the repair's reading, so the clock tree's re-laying
+was not the cause.
+
+The cause, read from that run: the worst hold paths go from the top's
+registers into ``u_engine3``, whose clock pin arrives at 420.6 ps at FF
+behind the three delay buffers that the ECO's latency match put ahead
+of the engine feed. The match's helper ``register_mean`` (shared with
+the tree stage) runs ``estimate_parasitics -placement`` before it
+measures, which replaced the routed extraction of every net of the top
+with placement estimates for the match and for the repairs after it. On
+the estimates the engine clock pins read 382.1 ps at SS; on the detailed
+route's extraction ``u_engine1/clk`` reads 521.2 ps at SS and 367.5 ps at
+FF (measured in a separate session on the clean clone's routed top), and
+after the ECO 603.5 ps at SS and 415.6 ps at FF. The match thus put the
+feed 61 ps later where it was already late, and the repair timed the
+feed's long wires (one of them 1.7 kOhm, 26 fF) as placement estimates.
+The third pass's ECO ran the same code, so its -60.1 ps of hold after
+the reroute has this cause too, and the 2.0 kOhm clock segment read there
+was never seen by its repair for the same reason.
+
+The ECO stage now measures the match on the extraction (the tree
+stage's ``register_mean`` runs there without its estimate) and
+estimates the clock port's net, whose loads the match moved, with the
+other changed nets. A run of that stage had not finished when this
+record was written.

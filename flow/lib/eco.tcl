@@ -313,6 +313,14 @@ foreach corner $loaded_corners {
 # tree hang on the clock port's net.
 if {[info exists block_clock_feed] && $block_clock_feed} {
   source flow/lib/feed.tcl
+  # The tree stage's register_mean estimates every net from placement
+  # before it measures. Here that replaced the routed extraction of the
+  # whole top for the match and the repair after it: the fourth pass's
+  # ECO read the engine clock pins at 382 ps at SS where the routed
+  # wires give 521 ps, put the feed 61 ps later, and read +13.1 ps of
+  # setup and +10.0 ps of hold that the routed top then read as -76.1 ps
+  # and -62.8 ps. The ECO measures on the extraction read above.
+  proc register_mean {clock} [string map {"estimate_parasitics -placement" ""} [info body register_mean]]
   set clock_name [lindex $block_clock_pins 0]
   set port_net [[$block findBTerm $clock_name] getNet]
   set feed_load [[$block findInst feed_clkbuf_1] findITerm A]
@@ -331,7 +339,18 @@ if {[info exists block_clock_feed] && $block_clock_feed} {
   # Number the new delay buffers above every instance count, clear of
   # the tree stage's names
   set feed_buffers [llength [$block getInsts]]
+  set first_feed_buffer $feed_buffers
   match_block_latency $clock_name $tree_loads $feed_load $block_pins [block_latency]
+  # The clock port's net, whose loads the match moved onto delay buffers,
+  # is estimated from placement with the other changed nets
+  if {$feed_buffers > $first_feed_buffer} {
+    lappend eco_changed_nets [$port_net getName]
+    estimate_parasitics -placement
+    drop_spef_nets $start_spef $kept_spef $eco_changed_nets
+    foreach corner $loaded_corners {
+      read_spef -corner $corner $kept_spef
+    }
+  }
 }
 
 # Repair setup by sizing, threshold and pin swaps. Rebuffering and

@@ -70,7 +70,7 @@ The routed quadrant engine of the third pass's clean `make signoff` (commit
 
 ![Routed top](runs/images/honeyeater_vtx_final.png)
 
-The routed top of the third pass (on the second pass's engine views): the four engines
+The routed top of the fourth pass (the clean clone's top, on the signed-off engine's views): the four engines
 (as their abstracts) in a row on the south edge, the event buffers and sine
 table at the west end, the candidate list at the east end, and the spine
 above the engines.
@@ -122,16 +122,19 @@ Open:
 - Top: the third pass's sign-off (on the second pass's engine views) read
   setup -4.0 ps at SS on two link inputs and hold -50.1 ps at SS,
   -56.8 ps at TT and -87.7 ps at FF.
-- Top: hold did not converge through the ECO stage's full reroute, which
-  laid the register tree's wires anew (repair +10.0 ps, rerouted -60.1 ps;
-  two leaf buffers read 90 to 102 ps at FF behind one 2.0 kOhm segment).
-  The ECO stage now keeps the unchanged clock nets' wires at the top
-  (commit d8e1715); keeping every unchanged net's wires stopped the router
-  with DRT-1231 on a kept pin beside a hold buffer, and that case's
-  fallback (the pin's net routed again) has not yet run. Its effect on the
-  top's sign-off is not yet measured.
+- Top: hold and setup do not converge through the ECO stage. The cause,
+  found in the fourth pass: the ECO's latency match (through the tree
+  stage's `register_mean`) replaced the routed extraction of the whole top
+  with placement estimates, so the match and the repairs after it timed
+  the engine feed's long wires as estimates (engine clock pins 382 ps at
+  SS against 521 ps routed). The clean clone's top read +13.1 ps of setup
+  and +10.0 ps of hold in the repair and -76.1 ps and -62.8 ps routed.
+  The ECO stage now measures on the extraction (commit after e2fceb0); no
+  run of it has finished. The clock nets' wires are kept through its
+  reroute at the top (commit d8e1715), whose DRT-1231 fallback has not run.
 - The clean `make signoff` clone: the engine is built and signed off; the
-  top was in its ECO stage when these files were written. Its sign-off,
+  top is built to GDS with the ECO stage of commit d8e1715 and was in
+  sign-off when these files were written. Its sign-off,
   the project's flat timing, clock-arrival and IR-sum checks and the top's
   scan shift have not run on it. The four-state run passed on its RTL.
   Its make was run with the engine's views and GDS held back (`make -o`)
