@@ -118,7 +118,16 @@ the reroute has this cause too, and the 2.0 kOhm clock segment read there
 was never seen by its repair for the same reason.
 
 The ECO stage now measures the match on the extraction (the tree
-stage's ``register_mean`` runs there without its estimate) and
-estimates the clock port's net, whose loads the match moved, with the
-other changed nets. A run of that stage had not finished when this
-record was written.
+stage's ``register_mean`` runs there without its estimate; commit
+d80e388) and estimates the clock port's net, whose loads the match moved,
+with the other changed nets. A trial of that stage up to the match, on a
+copy of the clean clone's routed top, then read the registers at 754.0 ps
+at SS and the engine pins at 417.6 to 426.2 ps: the tree stage's
+``block_arrival`` takes the early arrival from the fast corner and the
+late one from the slow when both are loaded (the pins read 492.9 ps at
+SS and 357.1 ps at FF in the same session). The ECO now reads the pins
+at the first loaded corner, as it reads the registers. A second trial
+then read the pins at 485.6 to 494.6 ps and put four delay buffers ahead
+of the registers' tree, which ended at 867.4 ps against the engine pins'
+497.5 to 506.5 ps plus 357.9 ps inside (gap -7.4 ps). A whole ECO stage
+with both changes had not run when this record was written.

@@ -321,6 +321,29 @@ if {[info exists block_clock_feed] && $block_clock_feed} {
   # setup and +10.0 ps of hold that the routed top then read as -76.1 ps
   # and -62.8 ps. The ECO measures on the extraction read above.
   proc register_mean {clock} [string map {"estimate_parasitics -placement" ""} [info body register_mean]]
+  # With both corners loaded, the tree stage's block_arrival takes the
+  # early arrival from the fast corner and the late one from the slow
+  # corner: on the clean clone's routed top it read the engine clock pins
+  # at 426 ps where the slow corner gives 493 ps and the fast 357 ps. The
+  # ECO reads them at the first loaded corner, as register_mean reads the
+  # registers.
+  proc block_arrival {iterms} {
+    set skipped [lmap macro [::clock_arrival::macros] {
+      if {$macro in $::hard_blocks} continue
+      set macro
+    }]
+    set arrival {}
+    dict for {clock pins} [::clock_arrival::latencies $skipped] {
+      dict for {pin corners} $pins {
+        dict set arrival [get_full_name $pin] [lindex [dict values $corners] 0]
+      }
+    }
+    set times {}
+    foreach iterm $iterms {
+      lappend times [expr {[dict get $arrival [get_full_name [sta_pin $iterm]]] * 1e12}]
+    }
+    return $times
+  }
   set clock_name [lindex $block_clock_pins 0]
   set port_net [[$block findBTerm $clock_name] getNet]
   set feed_load [[$block findInst feed_clkbuf_1] findITerm A]

@@ -129,8 +129,11 @@ Open:
   the engine feed's long wires as estimates (engine clock pins 382 ps at
   SS against 521 ps routed). The clean clone's top read +13.1 ps of setup
   and +10.0 ps of hold in the repair and -76.1 ps and -62.8 ps routed.
-  The ECO stage now measures on the extraction (commit after e2fceb0); no
-  run of it has finished. The clock nets' wires are kept through its
+  The ECO stage now measures on the extraction and reads the engine pins
+  at one corner (commit d80e388 and the next); a trial up to the match
+  put the registers' tree 113 ps later to meet the engines, where the
+  old match had put the feed 61 ps later. No whole ECO run with these
+  changes has finished. The clock nets' wires are kept through its
   reroute at the top (commit d8e1715), whose DRT-1231 fallback has not run.
 - The clean `make signoff` clone: the engine is built and signed off; the
   top is built to GDS with the ECO stage of commit d8e1715 and was in
