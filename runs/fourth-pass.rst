@@ -129,5 +129,10 @@ SS and 357.1 ps at FF in the same session). The ECO now reads the pins
 at the first loaded corner, as it reads the registers. A second trial
 then read the pins at 485.6 to 494.6 ps and put four delay buffers ahead
 of the registers' tree, which ended at 867.4 ps against the engine pins'
-497.5 to 506.5 ps plus 357.9 ps inside (gap -7.4 ps). A whole ECO stage
-with both changes had not run when this record was written.
+497.5 to 506.5 ps plus 357.9 ps inside (gap -7.4 ps). The same trial, run
+on through the ECO's repairs (4 threads, stopped before the reroute),
+read setup +2.6 ps and hold +10.0 ps at the end of its repair: 265 hold
+buffers took 1,535 endpoints from -96.5 ps to +10.0 ps, where the old
+ECO on the same database put in 1,280. A whole ECO stage with
+both changes, its reroute included, had not run when this record was
+written, so whether the routed top keeps that reading is not known.
