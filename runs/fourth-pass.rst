@@ -136,3 +136,40 @@ buffers took 1,535 endpoints from -96.5 ps to +10.0 ps, where the old
 ECO on the same database put in 1,280. A whole ECO stage with
 both changes, its reroute included, had not run when this record was
 written, so whether the routed top keeps that reading is not known.
+
+The clean clone's top: the rest of the flow and its sign-off
+-------------------------------------------------------------
+
+Stage times of the clean clone's top at 8 threads (``build/honeyeater_vtx/
+stage_times.txt``): synthesis 142 s, floorplan 19 s (24 s on the second
+run), grid 521 s, global placement 788 s, placement 54 s, tree 119 s
+(synthesis to tree in the third pass, at nice 19 beside other runs), tree
+repair 285 s, global route
+112 s, detailed route 6,637 s, ECO 7,690 s, threshold swaps 395 s, final
+116 s, stream 53 s, abstracts 151, 134 and 119 s. The engine's are in
+the third pass's record; its threshold swaps ran again here (617 s).
+
+``make signoff-top THREADS=14 SIGNOFF_FLAGS=--record`` with the engine's
+views and GDS held back (``make -o``, no flow stage ran) started at 04:17.
+Read from its log while it ran: lock, size, structure, equivalence,
+design, bench (16 of 16), coverage, gate-level bench, crossings, grid,
+placement, mutants, LVS, RTL match, power, DRC (0 markers on 276 of the
+die's 1,377 windows), macros, parasitics, electrical (13 of 13) and
+corners pass. IR fails: VDD 2.09% at ``u_engine2`` and VSS 2.18% at
+``u_engine1`` against 1.0%. This run is the first top sign-off that
+counts each engine's 48.82 mW from the engine's own run in the same
+checkout (the third pass's top counted the engines at 0 mW and read
+0.578%; the two tops' grid databases are byte for byte the same), so the
+top grid's delivery to the engines is what it measures; not yet mended.
+Slack is open: setup -18.2 ps at SS (``trk0_tvalid`` into
+``g_link[0].u_link_rx.main_data[8]``, 17 endpoints), hold -28.2 ps at SS,
+-37.2 ps at TT and -62.8 ps at FF in func mode (``engine_trk_data[96]``
+into ``u_engine3``), -89.4 ps at FF in shift mode (``scan_in[1]`` into
+``u_engine0``, 1,483 endpoints), from the ECO's estimate-based match
+above.
+
+Also on the clean clone: ``make scan-shift`` on both levels' final
+netlists passed (engine 4 x 1,247 flops; top 20 chains of 91 to 2,961
+flops, 2,247 s in all), and ``make fourstate`` passed at both levels.
+The project's flat timing, clock-arrival and IR-sum checks need the top's
+finished sign-off and had not run when this record was written.

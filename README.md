@@ -51,17 +51,17 @@ table.
 | Engine clock tree | the limits' | port registers within 13.5 ps of their mean; clock-pin slew 47.5 ps at TT against 60 ps | same run |
 | Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks pass; frozen, antenna, rebuilt and levels not applicable) | same run |
 | Engine power on the workload | none | 48.8 mW (SRAM power estimated) | same run |
-| Top setup slack at SS, routed | at least 0 | -4.0 ps, two link inputs (open) | `signoff run signoff/honeyeater_vtx.toml` on the third pass's top (files of commit 387dc49, second pass's engine views) (`runs/third-pass.rst`) |
-| Top hold slack, routed | at least 0 | -50.1 ps at SS, -56.8 ps at TT, -87.7 ps at FF (open) | same run |
-| Top static IR drop | 1.0% of 2.5% | VDD 0.578%, VSS 0.558% (12.85% VSS on the second pass, before the row keep-out above the engines) | same run |
-| Top DRC, power | clean; none | 0 markers on 276 of 1,377 windows; 35.8 mW (SRAM and engine power estimated) | same run |
-| Top LVS, clock tree, RTL match, equivalence, gate-level bench, grid, mutants, slew | pass | pass; slew at most 0.292 ns against 0.32 ns | same run |
+| Top setup slack at SS, routed | at least 0 | -18.2 ps, input port `trk0_tvalid` into the link receivers (open) | `make signoff-top` in the clean `make signoff` clone, ECO stage of commit d8e1715 (`runs/fourth-pass.rst`) |
+| Top hold slack, routed | at least 0 | -28.2 ps at SS, -37.2 ps at TT, -62.8 ps at FF in func mode, -89.4 ps at FF in shift mode (open) | same run |
+| Top static IR drop | 1.0% of 2.5% | VDD 2.09%, VSS 2.18% at the engines' supply nodes, the first run that counts the engines' own 48.8 mW each (open); 0.578% / 0.558% on the third pass's top with the engines at 0 mW | same run; third pass's top sign-off |
+| Top DRC | clean | 0 markers on 276 of 1,377 windows | same run |
+| Top LVS, clock tree, RTL match, equivalence, gate-level bench, grid, mutants, slew, parasitics, corners | pass | pass | same run |
 | Engine cells | 27,000 estimate, 54,000 ceiling | 43,518 logic cells after synthesis (1.61 times the estimate) | CI run of commit 568796d |
 | Top cells (own logic) | 16,000 estimate, 32,000 ceiling | 36,854 logic cells after synthesis, over the ceiling (open) | CI run of commit 568796d |
 | Engine outline | about 1.6:1 | 160.5 x 100.4 um core, 164.9 x 104.8 um die | engine floorplan, commit 9a7b2ac |
 | Top outline | about 5:1, engines at most 12 um apart | 800.6 x 160.1 um core, 5.00:1, spine 55.4 um, 11.0 um between engines | top floorplan, commit 9a7b2ac |
-| Four-state simulation | no control output unknown after reset | passes at both levels | `make fourstate`, commit 7fa11b1 (`tb/fourstate/README.rst`) |
-| Scan shift | every chain shifts | first pass's final netlists: engine 4 x 1,247 flops pass in Icarus and Verilator; top 20 chains pass in Verilator (27.5 min) | `make scan-shift`, layouts of `make signoff` of commit 9a7b2ac, script of commit 357020e (`tb/scan/README.rst`); not run on the second pass |
+| Four-state simulation | no control output unknown after reset | passes at both levels | `make fourstate` in the clean `make signoff` clone (RTL frozen since ae9aa4c) |
+| Scan shift | every chain shifts | engine 4 x 1,247 flops and the top's 20 chains of 91 to 2,961 flops pass (Verilator) | `make scan-shift` on the final netlists of the clean `make signoff` clone (top ECO of commit d8e1715), 2,247 s |
 
 ![Routed quadrant engine](runs/images/vtx_engine_final.png)
 
