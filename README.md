@@ -16,16 +16,16 @@ its two vertex stores and reciprocal table, and the three track stores on the
 south edge, with every port on the north edge.
 
 **Status: not signed off.** The RTL is frozen. Both levels have every
-stage from synthesis to GDS. The engine is signed off (SIGNOFF PASS) in the
-clean `make signoff` clone of the third pass (`runs/third-pass.rst`). The
-top's last finished sign-off (third pass, laid out on the second pass's
-engine views) read setup -4.0 ps and hold -87.7 ps, its IR drop and slew
-passing; the hold miss came from the ECO stage's full reroute, which laid
-the register tree anew. The fourth pass (`runs/fourth-pass.rst`) keeps the
-clock nets' wires through that reroute and lays out the clean clone's top
-with it; its sign-off had not finished when these files were written.
-What each level misses stands in `signoff/pending`. See "Closed and open"
-below.
+stage from synthesis to GDS, built in one clean `make signoff` clone
+(`runs/third-pass.rst`, `runs/fourth-pass.rst`). The engine is signed off
+(SIGNOFF PASS). The clean clone's top misses setup by 18.2 ps, hold by up
+to 89.4 ps and IR drop (2.1% against its 1.0% share, with the engines'
+own power counted for the first time); its other checks pass. The timing
+misses come from the ECO stage's latency match, which ran on placement
+estimates; the ECO stage is mended (its repair reads +2.6 ps and
++10.0 ps on the routed top) but no layout with it has been routed and
+signed off. What each level misses stands in `signoff/pending`. See
+"Closed and open" below.
 
 ## RTL freeze
 
@@ -119,30 +119,30 @@ Closed:
 Open:
 - The design is not signed off; `signoff/pending` lists every miss seen
   with its figure.
-- Top: the third pass's sign-off (on the second pass's engine views) read
-  setup -4.0 ps at SS on two link inputs and hold -50.1 ps at SS,
-  -56.8 ps at TT and -87.7 ps at FF.
-- Top: hold and setup do not converge through the ECO stage. The cause,
-  found in the fourth pass: the ECO's latency match (through the tree
-  stage's `register_mean`) replaced the routed extraction of the whole top
-  with placement estimates, so the match and the repairs after it timed
-  the engine feed's long wires as estimates (engine clock pins 382 ps at
-  SS against 521 ps routed). The clean clone's top read +13.1 ps of setup
-  and +10.0 ps of hold in the repair and -76.1 ps and -62.8 ps routed.
-  The ECO stage now measures on the extraction and reads the engine pins
-  at one corner (commit d80e388 and the next); a trial up to the match
-  put the registers' tree 113 ps later to meet the engines, where the
-  old match had put the feed 61 ps later. No whole ECO run with these
-  changes has finished. The clock nets' wires are kept through its
-  reroute at the top (commit d8e1715), whose DRT-1231 fallback has not run.
-- The clean `make signoff` clone: the engine is built and signed off; the
-  top is built to GDS with the ECO stage of commit d8e1715 and was in
-  sign-off when these files were written. Its sign-off,
-  the project's flat timing, clock-arrival and IR-sum checks and the top's
-  scan shift have not run on it. The four-state run passed on its RTL.
-  Its make was run with the engine's views and GDS held back (`make -o`)
-  after the ECO script changed, and the engine's ECO stage, run again on
-  the changed script in a scratch checkout, wrote the same database.
+- Top, clean clone (ECO of commit d8e1715): setup -18.2 ps at SS on the
+  input port `trk0_tvalid`; hold -28.2 ps at SS, -37.2 ps at TT, -62.8 ps
+  at FF in func mode and -89.4 ps at FF in shift mode, on top registers
+  and scan inputs into the engines.
+- Top: the cause of those misses, found in the fourth pass: the ECO's
+  latency match (through the tree stage's `register_mean`) replaced the
+  routed extraction of the whole top with placement estimates, and read
+  the engine pins with the fast corner's early arrival, so the match and
+  the repairs after it timed the engine feed's long wires as estimates
+  (engine clock pins 382 ps at SS against 521 ps routed). The ECO stage
+  now measures on the extraction at one corner (commits d80e388 and
+  9b7e9bb); its repair then reads +2.6 ps and +10.0 ps with 265 hold
+  buffers. No routed layout with it exists yet. The clock nets' wires are
+  kept through its reroute (commit d8e1715); the DRT-1231 fallback there
+  has not run.
+- Top IR drop: 2.09% VDD and 2.18% VSS at the engines' supply nodes
+  against the top's 1.0% share, in the first top sign-off that counts the
+  engines' own 48.8 mW each (the same grid read 0.58% with the engines at
+  0 mW). The top grid's delivery to the engines is to be strengthened.
+- The clean clone's top was built with the engine's views and GDS held
+  back (`make -o`) after the ECO script changed; the engine's ECO stage,
+  run again on the changed script in a scratch checkout, wrote the same
+  database, and its stamp in the clone was renewed. The project's flat
+  timing, clock-arrival and IR-sum checks have not run on this top.
 - The top's own logic is over the planned cell ceiling.
 - Review findings not mended: synthesis keeps every register (a blanket keep
   in `flow/lib/synth.tcl`); moving the keep into the RTL was measured
