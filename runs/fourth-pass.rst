@@ -150,12 +150,16 @@ repair 285 s, global route
 the third pass's record; its threshold swaps ran again here (617 s).
 
 ``make signoff-top THREADS=14 SIGNOFF_FLAGS=--record`` with the engine's
-views and GDS held back (``make -o``, no flow stage ran) started at 04:17.
-Read from its log while it ran: lock, size, structure, equivalence,
+views and GDS held back (``make -o``, no flow stage ran) took 5,911 s and
+ended ``SIGNOFF FAIL honeyeater_vtx (not signed off): 27 passed; failed:
+ir; open: slack; not applicable: frozen, antenna, rebuilt, faults,
+record``; it wrote the top's 14 figures to ``runs/signoff.csv``
+(committed; power 231.1 mW with the engines, setup -18.2 ps, hold
+-89.4 ps). Passing: lock, size, structure, equivalence,
 design, bench (16 of 16), coverage, gate-level bench, crossings, grid,
 placement, mutants, LVS, RTL match, power, DRC (0 markers on 276 of the
-die's 1,377 windows), macros, parasitics, electrical (13 of 13) and
-corners pass. IR fails: VDD 2.09% at ``u_engine2`` and VSS 2.18% at
+die's 1,377 windows), macros, parasitics, electrical (13 of 13), corners,
+exceptions, clocks, constraints, SDC, routing, levels and goals. IR fails: VDD 2.09% at ``u_engine2`` and VSS 2.18% at
 ``u_engine1`` against 1.0%. This run is the first top sign-off that
 counts each engine's 48.82 mW from the engine's own run in the same
 checkout (the third pass's top counted the engines at 0 mW and read
