@@ -175,5 +175,23 @@ above.
 Also on the clean clone: ``make scan-shift`` on both levels' final
 netlists passed (engine 4 x 1,247 flops; top 20 chains of 91 to 2,961
 flops, 2,247 s in all), and ``make fourstate`` passed at both levels.
-The project's flat timing, clock-arrival and IR-sum checks need the top's
-finished sign-off and had not run when this record was written.
+``make own-checks`` on the clean clone after the top's sign-off (func
+mode read; shift mode, clock arrivals and the IR sum were still running
+when this record was written and were not read). Flat timing of both
+netlists with each engine copy's SPEF, func mode:
+
+* SS setup: whole design -117.6 ps (463 of 59,791 endpoints); the top's
+  own endpoints -117.6 ps flat against -18.2 ps on the engine's Liberty
+  view (-99.4 ps); inside the engines +0.4 ps as alone; across the engine
+  pins +145.2 ps.
+* SS hold: whole design -40.4 ps (329 endpoints); the top's own -28.2 ps
+  as on the view; endpoints inside the engines -14.6 to -40.4 ps flat,
+  where the engine alone reads +26.4 ps at SS: paths from the top into
+  the engines' registers, which the engine's view times as 145.7 ps of
+  hold at its pins.
+* FF setup +140.4 ps; FF hold -77.6 ps (1,544 endpoints), inside the
+  engines -77.6 ps flat against +2.7 ps alone; the top's own -49.8 ps flat
+  against -62.8 ps on the view.
+
+The gap between the view and flat timing at the top's own endpoints
+(99 ps of setup) was not traced in this pass.

@@ -141,8 +141,12 @@ Open:
 - The clean clone's top was built with the engine's views and GDS held
   back (`make -o`) after the ECO script changed; the engine's ECO stage,
   run again on the changed script in a scratch checkout, wrote the same
-  database, and its stamp in the clone was renewed. The project's flat
-  timing, clock-arrival and IR-sum checks have not run on this top.
+  database, and its stamp in the clone was renewed.
+- Flat timing of the clean clone (own check, func mode): the top's own
+  endpoints read -117.6 ps of setup at SS flat against -18.2 ps on the
+  engine's view, a gap not yet traced; hold into the engines' registers
+  reads -40.4 ps at SS and -77.6 ps at FF flat. The shift-mode flat runs,
+  the clock-arrival report and the IR sum on this top were not read.
 - The top's own logic is over the planned cell ceiling.
 - Review findings not mended: synthesis keeps every register (a blanket keep
   in `flow/lib/synth.tcl`); moving the keep into the RTL was measured
