@@ -299,13 +299,17 @@ proc drop_spef_nets {in out names} {
 # Estimate the nets that the split and repair make or change from their
 # placement, and time the others on their extracted wires, leaving out
 # those whose pins changed above
-estimate_parasitics -placement
-set kept_spef [file join $build_dir eco_kept.spef]
-drop_spef_nets $start_spef $kept_spef $eco_changed_nets
-puts "eco: [llength $eco_changed_nets] changed nets estimated from placement"
-foreach corner $loaded_corners {
-  read_spef -corner $corner $kept_spef
+proc annotate_changed_nets {} {
+  global build_dir start_spef eco_changed_nets loaded_corners
+  estimate_parasitics -placement
+  set kept_spef [file join $build_dir eco_kept.spef]
+  drop_spef_nets $start_spef $kept_spef $eco_changed_nets
+  puts "eco: [llength $eco_changed_nets] changed nets estimated from placement"
+  foreach corner $loaded_corners {
+    read_spef -corner $corner $kept_spef
+  }
 }
+annotate_changed_nets
 
 # Bring the registers back to the hardened blocks' clock pins plus the
 # blocks' own latency, which the routed blocks' views can have moved
@@ -368,11 +372,7 @@ if {[info exists block_clock_feed] && $block_clock_feed} {
   # is estimated from placement with the other changed nets
   if {$feed_buffers > $first_feed_buffer} {
     lappend eco_changed_nets [$port_net getName]
-    estimate_parasitics -placement
-    drop_spef_nets $start_spef $kept_spef $eco_changed_nets
-    foreach corner $loaded_corners {
-      read_spef -corner $corner $kept_spef
-    }
+    annotate_changed_nets
   }
 }
 
