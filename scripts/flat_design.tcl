@@ -166,16 +166,38 @@ if {$partial || [llength $loaded]} {
   cannot_read "[expr {$partial + [llength $loaded]}] loaded nets lack parasitics, first [lindex [concat $loaded {{}}] 0]"
 }
 
-# Read the mode's constraints after the tree, with clocks propagated
-# and on-chip variation as sign-off times them. The parasitics are read
-# again, because the budgets' arrival search reduced each net before the
-# constraints set its loads.
+# Read the mode's constraints as sign-off applied them to the top at
+# this corner (the effective SDC of its timing run), with clocks
+# propagated and on-chip variation as sign-off times them. The project's
+# own SDC would choose each port's reference register again in this
+# session, nearest the mean clock arrival of every register, the
+# four engines' included; the top's port budgets count from the mean
+# of the top's own registers, which is where sign-off, timing the top on
+# the engine's views, puts them. That file searches no arrivals, so the
+# parasitics read above stand. Read a second time with no search
+# between, the engines' nets came out with twice their wire capacitance
+# (u_engine0/_06250_ 26.6 fF against 13.3 fF).
 proc read_mode {mode} {
+  global top_out corner
+  set sdc $top_out/timing/$mode/$corner/effective.sdc
+  if {![file readable $sdc]} {
+    cannot_read "$sdc is missing; run signoff on honeyeater_vtx with its timing group first"
+  }
+  if {[file mtime $sdc] < [file mtime $top_out/layout/final.v]} {
+    cannot_read "$sdc is older than the netlist $top_out/layout/final.v"
+  }
+  puts "$::check: constraints of mode $mode from $sdc"
   set ::clock_tree_built 1
-  read_sdc constraints/honeyeater_vtx_$mode.sdc
+  # Sign-off writes it in ns, fF and kohm; the session reports in ps
+  set_cmd_units -time ns -capacitance fF -resistance kohm
+  read_sdc $sdc
+  set_cmd_units -time ps -capacitance fF -resistance kohm
+  set period [[sta::find_clock clk] period]
+  if {$period < 0.1e-9 || $period > 100e-9} {
+    cannot_read "$sdc gives clk a period of $period s, so its time unit is not ns"
+  }
   set_propagated_clock [all_clocks]
   set_operating_conditions -analysis_type on_chip_variation
   set ::sta_recovery_removal_checks_enabled 1
   set ::sta_gated_clock_checks_enabled 1
-  read_parasitics
 }
