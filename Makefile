@@ -83,7 +83,9 @@ $(E)/place.odb: $(E)/place.stamp
 # Stages after placement, alike at both levels, with the scripts that a
 # stage sources besides its own: $(call stage,BLOCK,SDC,STAGE,PREVIOUS)
 SOURCED_cts := flow/lib/scan.tcl flow/lib/balance.tcl flow/lib/feed.tcl flow/lib/leaves.tcl
-SOURCED_eco := flow/lib/feed.tcl flow/lib/leaves.tcl
+SOURCED_eco := flow/lib/feed.tcl flow/lib/leaves.tcl flow/lib/eco_procs.tcl
+SOURCED_eco_hold := flow/lib/eco_procs.tcl
+SOURCED_vt_swap := flow/lib/eco_procs.tcl
 define stage
 build/$(1)/$(3).stamp: build/$(1)/$(4).odb FORCE
 	@$$(STAMP) $$@ $$< $$(LIB_TCL) $(2) flow/$(1)/setup.tcl flow/lib/$(3).tcl $$(SOURCED_$(3))
@@ -104,7 +106,8 @@ $(call stage,$(1),$(2),cts_repair,cts)
 $(call stage,$(1),$(2),global_route,cts_repair)
 $(call stage,$(1),$(2),detail_route,global_route)
 $(call stage,$(1),$(2),eco,detail_route)
-$(call stage,$(1),$(2),vt_swap,eco)
+$(call stage,$(1),$(2),eco_hold,eco)
+$(call stage,$(1),$(2),vt_swap,eco_hold)
 $(call stage,$(1),$(2),final,vt_swap)
 
 # The final stage writes its DEF and netlist with the database. The GDS

@@ -1,14 +1,11 @@
 # Timing repair on the routed database
 
 source flow/lib/common.tcl
-load_stage detail_route func {slow fast}
+source flow/lib/eco_procs.tcl
+load_routed_stage detail_route
 apply_dont_use
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set block [ord::get_db_block]
-
-# Time the scan paths too, so that shift hops get their hold buffers
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
 
 # Levels whose reroute below keeps the wires of the nets that the changes
 # leave alone. The engine was signed off with a full reroute; moving it
@@ -22,46 +19,19 @@ set keep_wires [expr {$::env(BLOCK) in {honeyeater_vtx}}]
 # wires, and the router then found the kept nets' pins unconnected
 # (_00001_ went from 202 wire entries to 38).
 if {$keep_wires} {
-  set start_spef [file join $build_dir detail_route.spef]
-  foreach corner $loaded_corners {
-    read_spef -corner $corner $start_spef
-  }
+  set start_spef [read_stage_spef detail_route]
 } else {
   annotate_routed eco_start
   set start_spef [file join $build_dir eco_start.spef]
 }
+time_scan_port_hold
 report_stage eco_start
 
 # Note each cell's master and place and each routed net's pins before
 # any change, so that only the nets that the changes touch are routed
 # again below
-proc routed_net {net} {
-  return [expr {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]}]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-proc inst_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
 if {$keep_wires} {
-  set eco_cells_before {}
-  foreach inst [$block getInsts] {
-    dict set eco_cells_before [$inst getName] [inst_state $inst]
-  }
-  set eco_nets_before {}
-  foreach net [$block getNets] {
-    if {[routed_net $net]} {
-      dict set eco_nets_before [$net getName] [net_pins $net]
-    }
-  }
+  note_layout
 }
 
 # The global router follows the changes from here on: without it, the
@@ -453,21 +423,7 @@ if {[sta::worst_slack -min] < 0} {
 }
 # Legalize the new and resized cells, around the others where their
 # wires are kept
-set locked {}
-if {$keep_wires} {
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $eco_cells_before $name] &&
-        [lindex [dict get $eco_cells_before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_changes $keep_wires
 check_placement -verbose
 global_connect
 report_stage eco_repair
@@ -487,85 +443,10 @@ report_stage eco_repair
 # had rewritten them: one laid every guide again (111,820 violations at
 # 30% of the first round) and the other found the kept nets' pins
 # unconnected.
-set rerouted {}
-if {$keep_wires} {
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $eco_cells_before $name] && [dict get $eco_cells_before $name] eq [inst_state $inst]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [routed_net $net]} {
-        dict set rerouted [$net getName] 1
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[routed_net $net] && !([dict exists $eco_nets_before $name] && [dict get $eco_nets_before $name] eq [net_pins $net])} {
-      dict set rerouted $name 1
-    }
-  }
-}
-set taken 0
-set kept 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  if {!$keep_wires || [$net getSigType] ne "CLOCK" || [dict exists $rerouted [$net getName]]} {
-    odb::dbWire_destroy [$net getWire]
-    incr taken
-  } else {
-    incr kept
-  }
-}
-puts "eco: took the wires off $taken nets and kept them on $kept"
+take_wires_off [expr {$keep_wires ? "changed_clock" : "all"}]
 global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
 
-# A net whose wires are kept goes back to the router if the router stops
-# on one of its pins for want of an access point (DRT-1231). Pin access
-# worked out ahead of the route (pin_access) gave a preferred access
-# point to every standard-cell pin of the kept nets in the trial above,
-# so the pin is known only from the router's message.
-proc take_wires_off_pin_net {iterm} {
-  set net [$iterm getNet]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    puts "eco: took the wires off [$net getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName], which has no access point"
-    return 1
-  }
-  return 0
-}
-
-# Route the block. Should the router stop on a pin without an access
-# point, that pin's net loses its wires and the route starts again, at
-# most three times. This fallback has not yet been seen to run.
-proc route_eco {report} {
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {!$::keep_wires || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
-      error $message
-    }
-    set split [string last / $pin]
-    set name [string range $pin 0 [expr {$split - 1}]]
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [[ord::get_db_block] findInst [string map {\\ ""} $name]]
-    }
-    if {$inst eq "NULL" || ![take_wires_off_pin_net [$inst findITerm [string range $pin [expr {$split + 1}] end]]]} {
-      error $message
-    }
-  }
-  error "eco: the router stopped on pins without access points three times"
-}
-route_eco [file join $report_dir eco_drc.rpt]
+route_eco [file join $report_dir eco_drc.rpt] $keep_wires
 save_stage eco
 
 # Report on the new extraction

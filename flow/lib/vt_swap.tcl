@@ -1,27 +1,22 @@
 # Threshold swaps on the routed database
 
 source flow/lib/common.tcl
-load_stage eco func {slow fast}
+source flow/lib/eco_procs.tcl
+load_routed_stage eco_hold
 set block [ord::get_db_block]
 
-# Time the scan paths too, as the ECO stage does
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-
-# Time the routed wires on the ECO stage's extraction of this same
-# database. An extraction here would drop the router's patches from the
-# database that this stage saves, and the GDS then lacked six M2 patches
-# that the final database held.
-set routed_spef [file join $build_dir eco.spef]
-if {![file exists $routed_spef]} {
-  error "vt_swap: no extraction of the ECO's database at $routed_spef"
-}
+# Time the routed wires on the last hold repair's extraction of this
+# same database. An extraction here would drop the router's patches from
+# the database that this stage saves, and the GDS then lacked six M2
+# patches that the final database held.
+set routed_spef [read_stage_spef eco_hold]
+# Keep the scan ports' hold that the last hold repair timed
+time_scan_port_hold
 proc read_routed {} {
   foreach corner $::loaded_corners {
     read_spef -corner $corner $::routed_spef
   }
 }
-read_routed
 report_stage vt_swap_start
 
 # The same cell in the fastest flavour, or nothing. The flavours of a

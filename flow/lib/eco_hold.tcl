@@ -1,0 +1,48 @@
+# Last hold repair on the routed database
+#
+# The ECO stage repairs on the detailed route's wires and then routes
+# every signal net again, which moves hold: in the fifth pass the clean
+# clone's top went from +10.0 ps after the ECO's repair to -20.6 ps at FF
+# on the new wires (paths between the relays' registers and the register
+# tree). This
+# stage repairs the hold misses left on the ECO's own wires, and routes
+# again only the nets that its buffers change, so that every other wire
+# stays as it was timed. A level with no hold miss on those wires keeps
+# the ECO's database and extraction as they are.
+
+source flow/lib/common.tcl
+source flow/lib/eco_procs.tcl
+load_routed_stage eco
+apply_dont_use
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set block [ord::get_db_block]
+set eco_spef [read_stage_spef eco]
+
+time_scan_port_hold
+report_stage eco_hold_start
+
+set hold [sta::worst_slack -min]
+if {$hold >= 0} {
+  file copy -force [file join $build_dir eco.odb] [file join $build_dir eco_hold.odb]
+  file copy -force $eco_spef [file join $build_dir eco_hold.spef]
+  puts [format "eco_hold: hold %.1f ps on the ECO's wires; kept the ECO's database" [expr {$hold * 1e12}]]
+  exit
+}
+
+note_layout
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+legalize_changes 1
+check_placement -verbose
+global_connect
+report_stage eco_hold_repair
+
+# Route again only the nets whose pins or cells the repair changed
+take_wires_off changed
+global_route -end_incremental -congestion_report_file [file join $report_dir eco_hold_congestion.rpt]
+route_eco [file join $report_dir eco_hold_drc.rpt] 1
+save_stage eco_hold
+
+# Report on the new extraction
+annotate_routed eco_hold
+report_stage eco_hold
