@@ -51,6 +51,9 @@ Run                     Commit  Level           Stage     WNS (ps)  TNS (ps) Hol
 :doc:`third-pass`       387dc49 top             sign-off  -4.0      -28      -87.7   0        0       -
 :doc:`fourth-pass`      f44f819 top             glob. rt. -49.4     -14,821  -23.2   0        not run -
 :doc:`fourth-pass`      f44f819 top             routed    -97.7     -2,649   -43.5   0        0       -
+:doc:`fourth-pass`      d8e1715 top             sign-off  -18.2     -94      -89.4   0        0       -
+:doc:`fifth-pass`       a86fe7a top             routed    -14.6     -38      -20.6   0        0       -
+:doc:`fifth-pass`       a86fe7a top             sign-off  -27.9     -1,120   -68.8   0        0       -
 ======================= ======= =============== ========= ========= ======== ======= ======== ======= ===============
 
 Sign-off rows are the sign-off command's figures on the routed layout,
@@ -65,6 +68,9 @@ from a scratch checkout laid out on the second pass's engine views.
 The fourth-pass rows are the top of that clean clone, laid out on the
 signed-off engine's views (the checkout at f44f819 from the floorplan to
 the detailed route; routed rows count the router's violations as DRC).
+The fourth-pass sign-off row and the fifth-pass rows are that clone's top
+after its ECO stage of the named commit; the routed row is the ECO
+stage's own reading after its reroute.
 
 The engine row of commit a999a44
 was placed with a working copy of ``flow/vtx_engine/floorplan.tcl`` that

@@ -17,15 +17,19 @@ south edge, with every port on the north edge.
 
 **Status: not signed off.** The RTL is frozen. Both levels have every
 stage from synthesis to GDS, built in one clean `make signoff` clone
-(`runs/third-pass.rst`, `runs/fourth-pass.rst`). The engine is signed off
-(SIGNOFF PASS). The clean clone's top misses setup by 18.2 ps, hold by up
-to 89.4 ps and IR drop (2.1% against its 1.0% share, with the engines'
-own power counted for the first time); its other checks pass. The timing
-misses come from the ECO stage's latency match, which ran on placement
-estimates; the ECO stage is mended (its repair reads +2.6 ps and
-+10.0 ps on the routed top) but no layout with it has been routed and
-signed off. What each level misses stands in `signoff/pending`. See
-"Closed and open" below.
+(`runs/third-pass.rst`, `runs/fourth-pass.rst`, `runs/fifth-pass.rst`).
+The engine is signed off (SIGNOFF PASS). The clean clone's top, laid out
+again from its routed database with the mended ECO stage (fifth pass),
+misses setup by 27.9 ps, hold by 20.6 ps in func mode and 68.8 ps in
+shift mode, the slew limit on one pin by 4 ps, and IR drop (2.09% against
+its 1.0% share); its other checks pass, DRC and LVS included. The IR
+miss is the engine abstract's doing: drawn one rectangle a strap, its
+supply pins take the engine's whole current at their middles, and the
+abstract now written one rectangle a via reads 0.58% on the same routed
+top. That abstract, a last hold repair on the routed wires that also
+times the scan ports, and gating checks in the routed stages are in the
+flow but in no layout yet. What each level misses stands in
+`signoff/pending`. See "Closed and open" below.
 
 ## RTL freeze
 
@@ -51,11 +55,12 @@ table.
 | Engine clock tree | the limits' | port registers within 13.5 ps of their mean; clock-pin slew 47.5 ps at TT against 60 ps | same run |
 | Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks pass; frozen, antenna, rebuilt and levels not applicable) | same run |
 | Engine power on the workload | none | 48.8 mW (SRAM power estimated) | same run |
-| Top setup slack at SS, routed | at least 0 | -18.2 ps, input port `trk0_tvalid` into the link receivers (open) | `make signoff-top` in the clean `make signoff` clone, ECO stage of commit d8e1715 (`runs/fourth-pass.rst`) |
-| Top hold slack, routed | at least 0 | -28.2 ps at SS, -37.2 ps at TT, -62.8 ps at FF in func mode, -89.4 ps at FF in shift mode (open) | same run |
-| Top static IR drop | 1.0% of 2.5% | VDD 2.09%, VSS 2.18% at the engines' supply nodes, the first run that counts the engines' own 48.8 mW each (open); 0.578% / 0.558% on the third pass's top with the engines at 0 mW | same run; third pass's top sign-off |
-| Top DRC | clean | 0 markers on 276 of 1,377 windows | same run |
-| Top LVS, clock tree, RTL match, equivalence, gate-level bench, grid, mutants, slew, parasitics, corners | pass | pass | same run |
+| Top setup slack at SS, routed | at least 0 | -27.9 ps, input port `vtx_tready` into the output clock gate's enable, a gating check that the flow did not time (open) | `make signoff-top` in the clean `make signoff` clone, ECO stage of commit a86fe7a (`runs/fifth-pass.rst`) |
+| Top hold slack, routed | at least 0 | -10.4 ps at SS, -11.0 ps at TT, -20.6 ps at FF in func mode; -68.8 ps at SS, -51.4 ps at TT, -44.5 ps at FF in shift mode, from `scan_in[16]` (open) | same run |
+| Top static IR drop | 1.0% of 2.5% | VDD 2.09%, VSS 2.18% at the engines' supply nodes (open); 0.58% / 0.56% on the same routed top with the engine abstract of commit 9643197, which no layout uses yet | same run; the IR analysis run again on its final DEF (`runs/fifth-pass.rst`) |
+| Top DRC | clean | pass; the deck ran on 276 of 1,377 windows | same run |
+| Top LVS, clock tree, RTL match, equivalence, gate-level bench, grid, mutants, parasitics, corners, macros | pass | pass | same run |
+| Top slew | 0.32 ns | 0.324 ns on one pin, `u_collector.g_hold[3].held[2]` (open) | same run |
 | Engine cells | 27,000 estimate, 54,000 ceiling | 43,518 logic cells after synthesis (1.61 times the estimate) | CI run of commit 568796d |
 | Top cells (own logic) | 16,000 estimate, 32,000 ceiling | 36,854 logic cells after synthesis, over the ceiling (open) | CI run of commit 568796d |
 | Engine outline | about 1.6:1 | 160.5 x 100.4 um core, 164.9 x 104.8 um die | engine floorplan, commit 9a7b2ac |
@@ -70,7 +75,7 @@ The routed quadrant engine of the third pass's clean `make signoff` (commit
 
 ![Routed top](runs/images/honeyeater_vtx_final.png)
 
-The routed top of the fourth pass (the clean clone's top, on the signed-off engine's views): the four engines
+The routed top of the fifth pass (the clean clone's top after the mended ECO stage of commit a86fe7a, on the signed-off engine's views): the four engines
 (as their abstracts) in a row on the south edge, the event buffers and sine
 table at the west end, the candidate list at the east end, and the spine
 above the engines.
@@ -114,39 +119,52 @@ Closed:
 - The project's own checks: four-state simulation, scan shift (Verilator,
   Icarus on request), flat timing, clock arrivals at the engine pins, the
   IR-drop sum, SLVT share, utilization and cell counts, each seen to fail on
-  a bad input.
+  a bad input. Flat timing reads the top's constraints as sign-off applied
+  them (its effective SDC of each mode and corner), so that the port
+  budgets count from the same register; it then equals sign-off at the
+  top's own endpoints (commit 5257870, `runs/fifth-pass.rst`).
 
 Open:
 - The design is not signed off; `signoff/pending` lists every miss seen
   with its figure.
-- Top, clean clone (ECO of commit d8e1715): setup -18.2 ps at SS on the
-  input port `trk0_tvalid`; hold -28.2 ps at SS, -37.2 ps at TT, -62.8 ps
-  at FF in func mode and -89.4 ps at FF in shift mode, on top registers
-  and scan inputs into the engines.
-- Top: the cause of those misses, found in the fourth pass: the ECO's
-  latency match (through the tree stage's `register_mean`) replaced the
-  routed extraction of the whole top with placement estimates, and read
-  the engine pins with the fast corner's early arrival, so the match and
-  the repairs after it timed the engine feed's long wires as estimates
-  (engine clock pins 382 ps at SS against 521 ps routed). The ECO stage
-  now measures on the extraction at one corner (commits d80e388 and
-  9b7e9bb); its repair then reads +2.6 ps and +10.0 ps with 265 hold
-  buffers. No routed layout with it exists yet. The clock nets' wires are
-  kept through its reroute (commit d8e1715); the DRT-1231 fallback there
-  has not run.
-- Top IR drop: 2.09% VDD and 2.18% VSS at the engines' supply nodes
-  against the top's 1.0% share, in the first top sign-off that counts the
-  engines' own 48.8 mW each (the same grid read 0.58% with the engines at
-  0 mW). The top grid's delivery to the engines is to be strengthened.
+- Top, clean clone, fifth pass (ECO stage of commit a86fe7a, with the
+  latency match measured on the routed extraction): setup -27.9 ps at SS
+  on the gating check of the output clock gate's enable from the port
+  `vtx_tready`; hold -10.4 ps at SS, -11.0 ps at TT and -20.6 ps at FF in
+  func mode (track relay registers into their stage registers) and
+  -68.8 ps at SS in shift mode (`scan_in[16]`); slew 0.324 ns on one pin
+  against 0.32 ns. The ECO's repair had read +2.6 ps and +10.0 ps; its
+  reroute of every signal net moved hold to -20.6 ps, the flow did not
+  time the scan ports' hold (func mode cuts them) nor the clock gates'
+  enables, and sized for slew only before the reroute.
+- Mended in the flow, in no layout yet: a last hold repair stage
+  (`flow/lib/eco_hold.tcl`) after the ECO stage, which repairs on the
+  ECO's routed wires and routes again only the nets it changes, and which
+  times the scan ports' hold as shift mode does; the routed stages now
+  time gating and recovery/removal checks. A trial of that stage on a
+  copy of the clean clone's routed top is in `runs/fifth-pass.rst`.
+- Top IR drop: VDD 2.09% and VSS 2.18% at the engines against the top's
+  1.0% share. Cause: the analysis draws a hard block's current at the
+  middle of each supply pin rectangle, and the engine's abstract drew each
+  M6 strap across the engine as one rectangle. The abstract writer now
+  writes one rectangle for each via below the strap (commit 9643197); on
+  the same routed top the drop then reads 0.58% and 0.56%, and the top's
+  grid built on it has the same shapes. The top rebuilds from its
+  floorplan on it; no layout with it exists yet.
 - The clean clone's top was built with the engine's views and GDS held
   back (`make -o`) after the ECO script changed; the engine's ECO stage,
-  run again on the changed script in a scratch checkout, wrote the same
-  database, and its stamp in the clone was renewed.
-- Flat timing of the clean clone (own check, func mode): the top's own
-  endpoints read -117.6 ps of setup at SS flat against -18.2 ps on the
-  engine's view, a gap not yet traced; hold into the engines' registers
-  reads -40.4 ps at SS and -77.6 ps at FF flat. The shift-mode flat runs,
-  the clock-arrival report and the IR sum on this top were not read.
+  run again on the d8e1715 script in a scratch checkout, wrote the same
+  database. The ECO script has changed again since (shared procedures,
+  scan-port and gating checks), so the engine's ECO stage runs again in
+  the next clean build; whether it writes the same database is not known.
+- Own checks on the fifth pass's top (`make own-checks`): flat timing
+  equals sign-off at the top's endpoints but for func hold at SS
+  (-22.7 ps flat against -10.4 ps on the engine's view, on a path out of
+  `u_engine0`; not traced); the engines' registers read as alone. The
+  clock-arrival check fails at SS (skew 174.6 to 272.2 ps into the
+  engines against 109.6 ps; cause not traced); the IR sum fails on the
+  top's drop at the engines (2.908% VDD, 2.856% VSS against 2.5%). Each
+  miss stands in `signoff/pending`.
 - The top's own logic is over the planned cell ceiling.
 - Review findings not mended: synthesis keeps every register (a blanket keep
   in `flow/lib/synth.tcl`); moving the keep into the RTL was measured
