@@ -97,8 +97,9 @@ Closed:
   bench run that rebuilds it (`doc/models.rst`).
 - The flow of both levels from synthesis to GDS: scan, floorplan, grid,
   placement, clock trees, repair at SS and FF, global and detailed route, a
-  timing-repair (ECO) stage on the routed database, threshold swaps that
-  keep every wire, fill, stream, and the abstract and Liberty views. Routed
+  timing-repair (ECO) stage on the routed database, a last hold repair
+  that routes only what it changes (in no layout yet), threshold swaps
+  that keep every wire, fill, stream, and the abstract and Liberty views. Routed
   stages are timed on one extraction read into each corner, which equals
   sign-off's slack.
 - The engine grid over the SRAMs (static drop 0.82% against the 1.5% share)
@@ -178,6 +179,15 @@ Open:
   nine-line loop over buffered clock nets (`flow/lib/leaves.tcl`); folding
   it into one procedure changes the tree stage's inputs and so waits for
   the next layout from the tree stage.
+- Also not mended: the ECO stage redefines the tree stage's
+  `register_mean` (without its placement estimate) and `block_arrival`
+  (one corner) from `flow/lib/feed.tcl` instead of mending them there,
+  since `feed.tcl` is an input of both levels' tree stage; it chooses to
+  keep wires by the level's name; its DRT-1231 fallback (a kept net's
+  wires taken off when the router finds a pin without access) has never
+  run. No stage sizes for slew after the last route. The engine's flow
+  reads the hold of its `scan_in[0]` path 4.4 ps better than sign-off;
+  not traced.
 - ECO revisions and their sign-off configurations are not started.
 
 ## Using the repository
@@ -195,7 +205,7 @@ Other targets:
 
 | Target | Does |
 |---|---|
-| `make engine` | `vtx_engine` from synthesis to GDS: floorplan, grid, placement, clock tree, repair, routing, ECO stage, threshold swaps, fill, stream, and its abstract (LEF, Liberty at SS, TT and FF) |
+| `make engine` | `vtx_engine` from synthesis to GDS: floorplan, grid, placement, clock tree, repair, routing, ECO stage, last hold repair on the routed wires, threshold swaps, fill, stream, and its abstract (LEF, Liberty at SS, TT and FF) |
 | `make top` | The same for `honeyeater_vtx`, laid out on the routed engine's views and streamed with its GDS |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on both, then the own checks and simulations below; each stage's time goes to `build/LEVEL/stage_times.txt`. `SIGNOFF_FLAGS=--record` renews the levels' rows of `runs/signoff.csv` |
 | `make views` | Hand-off views of both levels under `build/views/` |
