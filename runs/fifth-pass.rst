@@ -218,16 +218,19 @@ checks, so whether it writes the signed-off database again is not known.
 
 A trial of the stage's first version (without the scan-port and gating
 checks), on a copy of the clean clone's routed top (ECO database and
-extraction of this pass, 6 threads, beside the sign-off): hold -20.6 ps
-at the start, 694 endpoints under the 10 ps margin, 73 hold buffers,
-+10.0 ps after the repair, setup unchanged at -14.6 ps. The repair's
-own net edits had already taken the wires off the nets it changed, so
-the stage kept the wires of all 53,470 other nets. The router's first
-round over the die took about 40 minutes and ended with 1,084
-violations; the second was at 70% (650 violations) after another 31
-minutes when this record was written. A route that keeps every other
-wire thus costs about as much router time here as routing every signal
-net again.
+extraction of this pass, 6 threads, beside the sign-off, 6,371 s in
+all): hold -20.6 ps at the start, 694 endpoints under the 10 ps margin;
+the resizer reported 73 hold buffers, and the database gained 1,089
+buffers (17,461 against 16,372 counted by master); +10.0 ps after the
+repair, setup unchanged at -14.6 ps. The repair's own net edits had
+already taken the wires off the nets it changed, so the stage kept the
+wires of all 53,470 other nets. The router took five rounds (1,084, 364,
+337, 8 and 0 violations; 95 minutes), with no DRT-1231, and the routed
+database read setup -13.6 ps, TNS -39.7 ps and hold +1.7 ps on its new
+extraction, where the ECO's full reroute had read -14.6 ps and -20.6 ps.
+A route that keeps every other wire thus cost as much router time here
+as routing every signal net again, and kept hold within 8.3 ps of the
+repair's reading.
 
 Own checks on the fifth pass's top
 ----------------------------------
@@ -266,3 +269,7 @@ VSS 2.856% at ``u_engine1``, against 2.5% over both levels). The size
 targets fail only on the top's cell count, as before; the floorplan
 check passes (utilization 63.5%). Each of these misses has a row in
 ``signoff/pending``.
+
+``make scan-shift SCAN_LEVELS=honeyeater_vtx`` on the fifth pass's final
+netlist passed: 20 chains of 91 to 2,961 flops, shifted in 48 s (32
+minutes with the Verilator build, beside the own checks).
