@@ -273,3 +273,31 @@ check passes (utilization 63.5%). Each of these misses has a row in
 ``make scan-shift SCAN_LEVELS=honeyeater_vtx`` on the fifth pass's final
 netlist passed: 20 chains of 91 to 2,961 flops, shifted in 48 s (32
 minutes with the Verilator build, beside the own checks).
+
+Sign-off's timing of the trial
+------------------------------
+
+The trial's database went on through the threshold swaps and the final
+stage of commit 1db1b20 in the scratch checkout (8 threads; the swaps,
+which now time the scan ports' hold, read setup +4.0 ps and hold
+-96.1 ps on the scan ports that the trial's first version had not
+timed, 337 s; final 121 s). ``signoff run signoff/honeyeater_vtx.toml
+--only slack -j 12 --out build/signoff_trial`` (1,273 s; no sign-off,
+since only one group ran) then read:
+
+* hold, func mode: passes at SS, TT and FF (was -10.4, -11.0 and
+  -20.6 ps on the clean clone's top);
+* hold, shift mode: -55.2 ps at SS, -43.1 ps at TT, -40.3 ps at FF, 3 to
+  4 endpoints, all from ``scan_in[16]`` into ``u_router.b_fields[3]/SI``
+  (the scan ports, which the committed stage times and the trial did
+  not);
+* setup, func mode at SS: -27.9 ps, 138 endpoints, 1.48 ns in all, from
+  ``vtx_tready`` into ``collector_tvalid``. The port's budget counts from
+  ``u_collector.g_hold[3].held[18]``, a register behind a clock gate
+  clocked at 908 ps; ten hold buffers stand on the path (one of them the
+  trial's). Hold (0 ps at the mean) and setup (520 ps) of that port meet
+  on these paths; not yet mended.
+
+So the stage mends the func-mode hold that the ECO's reroute broke. A
+layout built by the committed flow (scan ports and gating checks timed)
+has not been signed off.

@@ -142,8 +142,13 @@ Open:
   (`flow/lib/eco_hold.tcl`) after the ECO stage, which repairs on the
   ECO's routed wires and routes again only the nets it changes, and which
   times the scan ports' hold as shift mode does; the routed stages now
-  time gating and recovery/removal checks. A trial of that stage on a
-  copy of the clean clone's routed top is in `runs/fifth-pass.rst`.
+  time gating and recovery/removal checks. A trial of that stage's first
+  version on a copy of the clean clone's routed top took hold from
+  -20.6 ps to +1.7 ps after routing only the changed nets, and sign-off's
+  timing of it (`--only slack`) passed func hold at every corner; shift
+  hold from `scan_in[16]` (not timed by that version) and setup -27.9 ps
+  from `vtx_tready`, whose hold and setup budgets meet on paths with ten
+  hold buffers, stayed open (`runs/fifth-pass.rst`).
 - Top IR drop: VDD 2.09% and VSS 2.18% at the engines against the top's
   1.0% share. Cause: the analysis draws a hard block's current at the
   middle of each supply pin rectangle, and the engine's abstract drew each
