@@ -28,8 +28,10 @@ supply pins take the engine's whole current at their middles, and the
 abstract now written one rectangle a via reads 0.58% on the same routed
 top. That abstract, a last hold repair on the routed wires that also
 times the scan ports, and gating checks in the routed stages are in the
-flow but in no layout yet. What each level misses stands in
-`signoff/pending`. See "Closed and open" below.
+flow; a trial of the hold repair's first version on a copy of the routed
+top passed func hold at every corner in sign-off's timing, and no layout
+built by the committed flow has been signed off. What each level misses
+stands in `signoff/pending`. See "Closed and open" below.
 
 ## RTL freeze
 
