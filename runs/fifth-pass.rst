@@ -32,20 +32,21 @@ arrival search between the two reads of the parasitics, the second read
 of each engine's SPEF (``read_spef -path``) doubled the wire capacitance
 of the engines' nets (``u_engine0/_06250_``: 26.6 fF against 13.3 fF, seen
 with ``report_net`` in both sessions). The check now reads the parasitics
-once, and stops when the file's clock period is not in ns. A copy of the top's sign-off folder without its timing runs makes
-the check fail (``... effective.sdc is missing``).
+once, and stops when the file's clock period is not in ns. A copy of
+the top's sign-off folder without its timing runs makes the check fail
+(``... effective.sdc is missing``).
 
 On the fourth pass's clean clone (sign-off outputs of commit d8e1715's
 top), the changed check reads:
 
-=========== ============ ============ ================= =================
-Mode, corner Setup, top  Setup, whole Hold, top         Hold, whole
-=========== ============ ============ ================= =================
-func, SS    -18.2 ps     -18.2 ps     -28.2 ps          -40.4 ps
-func, FF    +223.4 ps    +223.4 ps    -49.8 ps          -77.6 ps
-shift, SS   +514.2 ps    +514.2 ps    -54.1 ps          -81.6 ps
-shift, FF   +674.5 ps    +674.5 ps    -49.8 ps          -93.5 ps
-=========== ============ ============ ================= =================
+============ ========== ============ ========= ===========
+Mode, corner Setup, top Setup, whole Hold, top Hold, whole
+============ ========== ============ ========= ===========
+func, SS     -18.2 ps   -18.2 ps     -28.2 ps  -40.4 ps
+func, FF     +223.4 ps  +223.4 ps    -49.8 ps  -77.6 ps
+shift, SS    +514.2 ps  +514.2 ps    -54.1 ps  -81.6 ps
+shift, FF    +674.5 ps  +674.5 ps    -49.8 ps  -93.5 ps
+============ ========== ============ ========= ===========
 
 The top's own endpoints now read sign-off's figure in func mode at SS
 (setup -18.2 ps, TNS -94.3 ps over 17 endpoints; hold -28.2 ps). The
@@ -121,18 +122,19 @@ views and GDS held back (``make -o``; the engine's ECO stamp is stale on
 the changed script, whose engine path is unchanged) ran the top's ECO
 stage and everything after it:
 
-================= ======= ========= ========= ========= ====================
-Stage             Time    WNS (ps)  TNS (ps)  Hold (ps) Note
-================= ======= ========= ========= ========= ====================
-ECO, start        -       -97.7     -2,649    -43.5     detailed route's
-                                                        extraction
-ECO, repaired     -       +2.6      0         +10.0     53,719 cells
-ECO, routed       7,623 s -14.6     -38.0     -20.6     0 router violations
-threshold swaps   218 s   +5.7      0         -20.6     43 swaps, 108 slower
-final             91 s    -         -         -
-stream            41 s    -         -         -
-abstracts         111 s, 106 s, 102 s
-================= ======= ========= ========= ========= ====================
+================= ============= ======== ======== ========= ====================
+Stage             Time          WNS (ps) TNS (ps) Hold (ps) Note
+================= ============= ======== ======== ========= ====================
+ECO, start        -             -97.7    -2,649   -43.5     detailed route's
+                                                            extraction
+ECO, repaired     -             +2.6     0        +10.0     53,719 cells
+ECO, routed       7,623 s       -14.6    -38.0    -20.6     0 router violations
+threshold swaps   218 s         +5.7     0        -20.6     43 swaps, 108 slower
+final             91 s          -        -        -
+stream            41 s          -        -        -
+abstracts         111, 106,     -        -        -         slow, typical, fast
+                  102 s
+================= ============= ======== ======== ========= ====================
 
 The latency match read the registers at 754.0 ps at SS and the engine
 clock pins at 485.6 to 494.6 ps, with 357.9 ps inside the engine, and put
@@ -239,14 +241,14 @@ Own checks on the fifth pass's top
 the flat timing of commit 5257870 (the clone's checkout otherwise at
 a86fe7a):
 
-=========== ========== ============= ============ ============ ==========
-Mode, corner Setup     Setup, engines Hold, top    Hold, engines Hold, whole
-=========== ========== ============= ============ ============ ==========
-func, SS    -27.9 ps   +0.4 ps       -22.7 ps     +26.4 ps     -22.7 ps
-func, FF    +197.9 ps  +420.6 ps     -20.6 ps     +2.3 ps      -20.6 ps
-shift, SS   +492.2 ps  not read      -68.8 ps     +26.4 ps     -68.8 ps
-shift, FF   +657.6 ps  not read      -44.5 ps     +2.3 ps      -44.5 ps
-=========== ========== ============= ============ ============ ==========
+============ ========= ============== ========= ============= ===========
+Mode, corner Setup     Setup, engines Hold, top Hold, engines Hold, whole
+============ ========= ============== ========= ============= ===========
+func, SS     -27.9 ps  +0.4 ps        -22.7 ps  +26.4 ps      -22.7 ps
+func, FF     +197.9 ps +420.6 ps      -20.6 ps  +2.3 ps       -20.6 ps
+shift, SS    +492.2 ps not read       -68.8 ps  +26.4 ps      -68.8 ps
+shift, FF    +657.6 ps not read       -44.5 ps  +2.3 ps       -44.5 ps
+============ ========= ============== ========= ============= ===========
 
 (Setup and hold of the engines are their worst endpoints inside the four
 copies, to compare with the engine alone: +0.4 and +26.4 ps at SS, +2.7 ps
