@@ -256,10 +256,11 @@ of hold at FF.) Flat timing now equals sign-off at the top's endpoints
 except for func hold at SS: ``u_engine0/cand_data[64]`` into
 ``g_relay[0].u_candidate.data_stage[181]`` reads -22.7 ps flat against
 -10.4 ps on the engine's view. On that path the engine's clock pin
-arrives at 458.5 ps in both; the view's clock-to-output arc to
-``cand_data[64]`` reads 438.5 ps (at 29.3 fF), while flat the same
-stretch, from the clock pin through the engine's tree, its register and
-its output buffer ``output559``, takes 416.6 ps. Why the view's early
+arrives at 458.5 ps on the view, and flat its driver ``feed_clkbuf_8``
+switches at 455.6 ps; the view's clock-to-output arc to
+``cand_data[64]`` reads 438.5 ps (at 29.3 fF), while flat the output
+buffer ``output559`` switches at 874.6 ps, about 417 ps after the clock
+pin. Why the view's early
 arc is 22 ps slower than the engine's own netlist was not traced. Hold
 into the engines' registers, which
 read -40.4 ps at SS and -77.6 ps at FF flat on the fourth pass's top, now
