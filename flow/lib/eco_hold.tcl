@@ -15,7 +15,6 @@ source flow/lib/eco_procs.tcl
 load_routed_stage eco
 apply_dont_use
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set block [ord::get_db_block]
 set eco_spef [read_stage_spef eco]
 
 time_scan_port_hold

@@ -9,14 +9,12 @@ set block [ord::get_db_block]
 # same database. An extraction here would drop the router's patches from
 # the database that this stage saves, and the GDS then lacked six M2
 # patches that the final database held.
-set routed_spef [read_stage_spef eco_hold]
+proc read_routed {} {
+  read_stage_spef eco_hold
+}
+read_routed
 # Keep the scan ports' hold that the last hold repair timed
 time_scan_port_hold
-proc read_routed {} {
-  foreach corner $::loaded_corners {
-    read_spef -corner $corner $::routed_spef
-  }
-}
 report_stage vt_swap_start
 
 # The same cell in the fastest flavour, or nothing. The flavours of a
