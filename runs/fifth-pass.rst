@@ -146,6 +146,21 @@ fourth pass's trial did. The repair sized 42 drivers for slew, buffered
 and routed 50,698 nets again in five rounds (10,386, 1,130, 745, 6 and 0
 violations), without a DRT-1231.
 
+The global route under this ECO is the clean clone's global-route stage
+(checkout f44f819, fourth pass), whose usage table reads (excerpt of
+``build/honeyeater_vtx/global_route.log``)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1633682        294459           18.02%             0 /  0 /  0
+    M3             2083835        181708            8.72%             0 /  0 /  0
+    M4             1601933        243464           15.20%             0 /  0 /  0
+    M5             1583428         19295            1.22%             0 /  0 /  0
+    M6             1072870         96000            8.95%             0 /  0 /  0
+    M7             1064152             8            0.00%             0 /  0 /  0
+    Total          9039900        834934            9.24%             0 /  0 /  0
+
+The ECO's incremental global route prints no such table.
+
 The reroute took hold from +10.0 ps to -20.6 ps at FF, on paths from the
 track relays' input registers into their stage registers (such as
 ``g_relay[2].u_track.data_in[40]`` into ``data_stage[179]``): the input
