@@ -15,11 +15,11 @@ set keep_wires [expr {$::env(BLOCK) in {honeyeater_vtx}}]
 # Annotate both corners from one extraction. Extracted with both corners
 # loaded, the engine read setup 92 ps better than sign-off. Where wires
 # are kept, the extraction is the one that the detailed route stage made
-# after saving its database: extracting in this session rewrites the
-# wires, and the router then found the kept nets' pins unconnected
-# (_00001_ went from 202 wire entries to 38).
+# after saving its database, which the loading above read: extracting in
+# this session rewrites the wires, and the router then found the kept
+# nets' pins unconnected (_00001_ went from 202 wire entries to 38).
 if {$keep_wires} {
-  set start_spef [read_stage_spef detail_route]
+  set start_spef [stage_spef detail_route]
 } else {
   annotate_routed eco_start
   set start_spef [file join $build_dir eco_start.spef]
@@ -429,21 +429,22 @@ global_connect
 report_stage eco_repair
 
 # Take the wires off the nets to be routed again. Where wires are kept,
-# the clock nets whose pins, or whose cells' masters or places, did not
-# change keep the wires that the repair above was timed on, and the
-# router passes over a net that has wires in its first round; every
-# signal net is routed again. Taking the wires off every net laid the
-# top's register tree anew: two of its leaf buffers then read 90 to
-# 102 ps at FF behind one 2.0 kOhm segment, where the repair had timed
-# them on the old wires, and hold fell from +10.0 ps to -60.1 ps.
-# Keeping the unchanged signal nets' wires too (50,689 of 53,162 nets)
-# stopped the router in its third round with DRT-1231 on the scan input
-# of a register beside a hold buffer, a net that had kept its wires.
-# Two earlier trials kept the wires after this session's own extraction
-# had rewritten them: one laid every guide again (111,820 violations at
-# 30% of the first round) and the other found the kept nets' pins
-# unconnected.
-take_wires_off [expr {$keep_wires ? "changed_clock" : "all"}]
+# only the nets whose pins, or whose cells' masters or places, changed
+# lose them, and every other wire stays as the repair above timed it.
+# Taking the wires off every signal net (the fifth pass) moved the top's
+# hold from +10.0 ps after repair to -20.6 ps at FF on the new wires, and
+# cost a full route; the last hold repair stage's trial, which routed only
+# its changed nets, went from +10.0 ps to +1.7 ps. Taking the wires off
+# every net laid the top's register tree anew: two of its leaf buffers
+# then read 90 to 102 ps at FF behind one 2.0 kOhm segment. In the fourth
+# pass's trial that kept the unchanged signal nets' wires, the router
+# stopped in its third round with DRT-1231 on the scan input of a
+# register beside a hold buffer, a net that had kept its wires; route_eco
+# now takes such a net's wires off and routes again. Two earlier trials
+# kept the wires after this session's own extraction had rewritten them:
+# one laid every guide again (111,820 violations at 30% of the first
+# round) and the other found the kept nets' pins unconnected.
+take_wires_off [expr {$keep_wires ? "changed" : "all"}]
 global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
 
 route_eco [file join $report_dir eco_drc.rpt] $keep_wires

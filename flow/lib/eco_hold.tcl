@@ -1,21 +1,21 @@
 # Last hold repair on the routed database
 #
 # The ECO stage repairs on the detailed route's wires and then routes
-# every signal net again, which moves hold: in the fifth pass the clean
-# clone's top went from +10.0 ps after the ECO's repair to -20.6 ps at FF
-# on the new wires (paths between the relays' registers and the register
-# tree). This
-# stage repairs the hold misses left on the ECO's own wires, and routes
-# again only the nets that its buffers change, so that every other wire
-# stays as it was timed. A level with no hold miss on those wires keeps
-# the ECO's database and extraction as they are.
+# again the nets that it changed (the engine: every net), which moves
+# hold: in the fifth pass, whose ECO routed every signal net again, the
+# clean clone's top went from +10.0 ps after the ECO's repair to -20.6 ps
+# at FF on the new wires (paths between the relays' registers and the
+# register tree). This stage repairs the hold misses left on the ECO's
+# own wires, and routes again only the nets that its buffers change, so
+# that every other wire stays as it was timed. A level with no hold miss
+# on those wires keeps the ECO's database and extraction as they are.
 
 source flow/lib/common.tcl
 source flow/lib/eco_procs.tcl
 load_routed_stage eco
 apply_dont_use
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set eco_spef [read_stage_spef eco]
+set eco_spef [stage_spef eco]
 
 time_scan_port_hold
 report_stage eco_hold_start

@@ -2,10 +2,29 @@
 # layout before the changes, legalize the changed cells around the rest,
 # take the wires off the nets to be routed again, and route
 
-# Load a routed stage's database at the slow and fast corners, with the
-# scan paths timed too, so that shift hops get their hold buffers
+# Load a routed stage's database at the slow and fast corners on the
+# extraction that the stage wrote after saving it, with the scan paths
+# timed too, so that shift hops get their hold buffers. The extraction is
+# read ahead of the constraints, as sign-off reads them: the port budgets'
+# reference register is chosen once, when the constraints are read, from
+# the clock arrivals of that moment. On the threshold-swapped database of
+# the last hold repair's trial on the fifth pass's top, read with no
+# wires, the mean arrival of clk was 614 ps at the slow corner and 363 ps
+# at the fast, and the register chosen (g_relay[0].u_track.data_in[46])
+# arrives 44.3 ps and 40.3 ps before the mean on the extracted wires
+# (852 ps and 532 ps): every clk port path was timed 40 ps early, its
+# setup optimistic at the slow corner and its hold pessimistic at the
+# fast. Sign-off read vtx_tready's path at -27.9 ps of setup at SS, with
+# ten hold buffers on it and +57.3 ps of hold at FF. On the extracted
+# wires the register nearest the mean at both corners is 1.0 ps off.
 proc load_routed_stage {stage} {
-  load_stage $stage func {slow fast}
+  set ::clock_tree_built 1
+  set ::loaded_corners {slow fast}
+  read_views $::loaded_corners
+  read_db [file join $::build_dir $stage.odb]
+  set_wire_parasitics
+  read_stage_spef $stage
+  read_constraints func
   unset_case_analysis [get_ports scan_en]
   set_propagated_clock [all_clocks]
   # Time the clock gates' enables and the asynchronous pins as sign-off
@@ -17,15 +36,21 @@ proc load_routed_stage {stage} {
   set ::sta_recovery_removal_checks_enabled 1
 }
 
-# Read into each corner the extraction that a stage wrote after saving
-# its database; an extraction in this session would rewrite the wires
+# Read into each corner the extraction that a stage wrote after saving its
+# database; an extraction in this session would rewrite the wires. A
+# second read replaces the first (on the engine's routed database, three
+# nets read the same wire capacitance after one, two and three reads).
 proc read_stage_spef {stage} {
+  set spef [stage_spef $stage]
+  foreach corner $::loaded_corners {
+    read_spef -corner $corner $spef
+  }
+  return $spef
+}
+proc stage_spef {stage} {
   set spef [file join $::build_dir $stage.spef]
   if {![file exists $spef]} {
     error "no extraction of the $stage stage's database at $spef"
-  }
-  foreach corner $::loaded_corners {
-    read_spef -corner $corner $spef
   }
   return $spef
 }

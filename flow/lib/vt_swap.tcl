@@ -6,13 +6,12 @@ load_routed_stage eco_hold
 set block [ord::get_db_block]
 
 # Time the routed wires on the last hold repair's extraction of this
-# same database. An extraction here would drop the router's patches from
-# the database that this stage saves, and the GDS then lacked six M2
-# patches that the final database held.
+# same database, which the loading above read. An extraction here would
+# drop the router's patches from the database that this stage saves, and
+# the GDS then lacked six M2 patches that the final database held.
 proc read_routed {} {
   read_stage_spef eco_hold
 }
-read_routed
 # Keep the scan ports' hold that the last hold repair timed
 time_scan_port_hold
 report_stage vt_swap_start
