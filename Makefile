@@ -32,6 +32,12 @@ openroad = start=$$(date +%s); $(4) BLOCK=$(1) $(OPENROAD) -no_init -exit -log $
 # take them as prerequisites
 ENGINE_VIEWS := $(E)/abstract.lef $(E)/abstract_slow.lib $(E)/abstract_typical.lib $(E)/abstract_fast.lib
 TOP_VIEWS := $(T)/abstract.lef $(T)/abstract_slow.lib $(T)/abstract_typical.lib $(T)/abstract_fast.lib
+# The hard blocks' views that every stage of a level reads, and so stamps.
+# With the views named in the top's floorplan stamp alone, new engine
+# Liberty views left the top's floorplan database as it was, and every
+# later stage kept its old stamp and database.
+VIEWS_$(ENGINE) :=
+VIEWS_$(TOP) := $(ENGINE_VIEWS)
 
 .PHONY: all engine top ci ci-engine early checks images clean-flow FORCE
 FORCE:
@@ -88,7 +94,7 @@ SOURCED_eco_hold := flow/lib/eco_procs.tcl
 SOURCED_vt_swap := flow/lib/eco_procs.tcl
 define stage
 build/$(1)/$(3).stamp: build/$(1)/$(4).odb FORCE
-	@$$(STAMP) $$@ $$< $$(LIB_TCL) $(2) flow/$(1)/setup.tcl flow/lib/$(3).tcl $$(SOURCED_$(3))
+	@$$(STAMP) $$@ $$< $$(LIB_TCL) $(2) flow/$(1)/setup.tcl flow/lib/$(3).tcl $$(SOURCED_$(3)) $$(VIEWS_$(1))
 
 build/$(1)/$(3).odb: build/$(1)/$(3).stamp
 	$$(call openroad,$(1),flow/lib/$(3).tcl,build/$(1)/$(3).log)
@@ -132,7 +138,7 @@ $(eval $(call backend,$(TOP),$(TOP_SDC),$(E)/final.gds,$(E)/abstract.lef))
 abstract = $(call openroad,$(4),flow/lib/abstract.tcl,$(3)/abstract_$(1).log,CORNER=$(1) SOURCE=$(2) VIEW_DIR=$(3))
 define abstracts
 build/$(1)/abstract.stamp: build/$(1)/final.odb FORCE
-	@$$(STAMP) $$@ $$< $$(LIB_TCL) $(2) flow/lib/abstract.tcl
+	@$$(STAMP) $$@ $$< $$(LIB_TCL) $(2) flow/lib/abstract.tcl $$(VIEWS_$(1))
 
 build/$(1)/abstract.lef build/$(1)/abstract_slow.lib build/$(1)/abstract_typical.lib build/$(1)/abstract_fast.lib &: build/$(1)/abstract.stamp
 	$$(call abstract,slow,final,build/$(1),$(1))
@@ -188,19 +194,19 @@ $(T)/floorplan.odb: $(T)/floorplan.stamp
 	$(call openroad,$(TOP),flow/$(TOP)/floorplan.tcl,$(T)/floorplan.log)
 
 $(T)/pdn.stamp: $(T)/floorplan.odb FORCE
-	@$(STAMP) $@ $< $(LIB_TCL) flow/$(TOP)/setup.tcl flow/$(TOP)/pdn.tcl
+	@$(STAMP) $@ $< $(LIB_TCL) flow/$(TOP)/setup.tcl flow/$(TOP)/pdn.tcl $(ENGINE_VIEWS)
 
 $(T)/pdn.odb: $(T)/pdn.stamp
 	$(call openroad,$(TOP),flow/$(TOP)/pdn.tcl,$(T)/pdn.log)
 
 $(T)/global_place.stamp: $(T)/pdn.odb FORCE
-	@$(STAMP) $@ $< $(LIB_TCL) flow/lib/scan.tcl $(TOP_SDC) flow/$(TOP)/setup.tcl flow/lib/global_place.tcl
+	@$(STAMP) $@ $< $(LIB_TCL) flow/lib/scan.tcl $(TOP_SDC) flow/$(TOP)/setup.tcl flow/lib/global_place.tcl $(ENGINE_VIEWS)
 
 $(T)/global_place.odb: $(T)/global_place.stamp
 	$(call openroad,$(TOP),flow/lib/global_place.tcl,$(T)/global_place.log)
 
 $(T)/place.stamp: $(T)/global_place.odb FORCE
-	@$(STAMP) $@ $< $(LIB_TCL) $(TOP_SDC) flow/$(TOP)/setup.tcl flow/lib/place.tcl
+	@$(STAMP) $@ $< $(LIB_TCL) $(TOP_SDC) flow/$(TOP)/setup.tcl flow/lib/place.tcl $(ENGINE_VIEWS)
 
 $(T)/place.odb: $(T)/place.stamp
 	$(call openroad,$(TOP),flow/lib/place.tcl,$(T)/place.log)
