@@ -15,16 +15,18 @@ set abstract_view 1
 if {![info exists clock_tree_built]} {
   set clock_tree_built 0
 }
-read_constraints func
 set_wire_parasitics
 
 # Time the routed block on its extracted wires, and an earlier stage on
-# estimates, each with its tree once built
+# estimates, each with its tree once built. The wires come before the
+# constraints, whose port budgets choose their reference register from
+# the clock arrivals when they are read, as sign-off reads them.
 if {$source eq "final"} {
   annotate_routed abstract_$corner
 } else {
   estimate_parasitics -placement
 }
+read_constraints func
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -62,7 +62,15 @@ proc read_constraints {mode} {
 }
 
 # Load a saved stage with its constraints. After the tree, the port
-# budgets count from the propagated clock arrivals.
+# budgets count from the propagated clock arrivals, and the wires are
+# estimated from placement before the constraints are read: the budgets'
+# reference register is chosen once, from the clock arrivals of that
+# moment. Chosen with no wires, on the trial of the last hold repair on
+# the fifth pass's top, it arrived 44.3 ps before the mean at the slow
+# corner and 40.3 ps before it at the fast on the extracted wires, so
+# that every clk port path was timed 40 ps early (the sixth pass's
+# record). The routed stages read their extraction instead
+# (flow/lib/eco_procs.tcl).
 proc load_stage {stage {mode func} {corners slow}} {
   global build_dir
   if {$stage ni {floorplan pdn global_place place}} {
@@ -71,8 +79,11 @@ proc load_stage {stage {mode func} {corners slow}} {
   set ::loaded_corners $corners
   read_views $corners
   read_db [file join $build_dir $stage.odb]
-  read_constraints $mode
   set_wire_parasitics
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+  }
+  read_constraints $mode
 }
 
 # Save a stage and its reports
