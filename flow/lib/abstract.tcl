@@ -33,108 +33,17 @@ if {$clock_tree_built} {
 
 # Write the timing view of this corner alone, so that no other corner's
 # clock-to-output leaks into it
+#
+# The view is written from timing on the extracted wires: read before
+# them, the constraints' port-budget search timed the block with no wires,
+# and write_timing_model wrote some of that timing into the view (the
+# fifth pass's slow view read 423.60 ps from clk to cand_data[64] at its
+# least load, where the same engine's view written after the extraction
+# reads 434.90 ps). The view holds the delays without this level's
+# derates (the same 434.90 ps with and without them), and the parent
+# derates a hard block's arcs as it does any cell's.
 set view_lib [file join $view_dir abstract_$corner.lib]
 write_timing_model -library_name ${top}_$corner -cell_name $top $view_lib
-
-# The view holds one table for each delay arc, timed with the late
-# derate, and a parent level derates a hard block's delay arcs again, as
-# it does any cell's: early for hold, late for setup. The fifth pass's
-# top read the engine's clock-to-output to cand_data[64] at 438.5 ps at
-# SS for hold, where flat timing of the engine's own netlist from the same
-# clock-pin arrival gave 416.6 ps (1.05 / 0.95 of it), so that the view
-# hid hold misses at the top and counted setup's derate twice. The delay
-# arcs are divided by the late derate that this level's constraints set
-# on every cell and net, so that the parent's derate stands in for it;
-# the setup and hold arcs, which a parent does not derate, keep it. The
-# typical-only memories' extra late derate stays in the arcs through
-# them, and a parent's early derate of those arcs is 0.95 of the late
-# one where the memories' own is 0.90: a hold weakness on any delay arc
-# that passes a memory.
-proc global_late_derate {} {
-  set sdc [file join $::build_dir abstract_$::corner.sdc]
-  write_sdc $sdc
-  set channel [open $sdc r]
-  set found {}
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^set_timing_derate -late ([0-9.]+)$} $line -> value]} {
-      lappend found $value
-    } elseif {[regexp {^set_timing_derate( -(cell|net)_delay)? -late ([0-9.]+)$} $line]} {
-      error "abstract: a late derate of one kind of delay alone ($line); the view's delay arcs can't be divided by one figure"
-    }
-  }
-  close $channel
-  file delete $sdc
-  if {[llength $found] != 1} {
-    error "abstract: [llength $found] global late derates in the constraints, where one was expected"
-  }
-  return [lindex $found 0]
-}
-
-# Divide the delay tables (cell_rise, cell_fall) of every delay arc of a
-# view by factor, leaving the setup, hold, recovery and removal arcs, the
-# clock tree latencies (which the parent's tree and latency match read as
-# written) and every transition table as written
-proc divide_delay_arcs {path factor} {
-  set channel [open $path r]
-  set lines [split [read $channel] \n]
-  close $channel
-  set out {}
-  set block {}
-  set in_timing 0
-  set divided 0
-  foreach line $lines {
-    if {!$in_timing} {
-      if {[regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
-        set in_timing 1
-        set block [list $line]
-      } else {
-        lappend out $line
-      }
-      continue
-    }
-    lappend block $line
-    if {$line ne "$indent\}"} {
-      continue
-    }
-    set in_timing 0
-    set type ""
-    foreach entry $block {
-      regexp {^\s*timing_type : (\S+);} $entry -> type
-    }
-    if {$type eq ""} {
-      error "abstract: a timing group of $path without a timing_type"
-    }
-    if {[regexp {^(rising_edge|falling_edge|combinational|three_state|clear|preset)} $type]} {
-      set delay 1
-    } elseif {[regexp {^(setup|hold|recovery|removal|(max|min)_clock_tree_path$)} $type]} {
-      set delay 0
-    } else {
-      error "abstract: timing_type $type in $path is neither a delay arc nor a check"
-    }
-    set table ""
-    foreach entry $block {
-      if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $entry -> name]} {
-        set table $name
-      }
-      if {$delay && $table in {cell_rise cell_fall} && [regexp {^(\s*values\(|\s*")} $entry]} {
-        set entry [regsub -all {[-0-9.]+(?:e[-+]?[0-9]+)?} $entry {[format %.5f [expr {\0 / $factor}]]}]
-        set entry [subst -nobackslashes -novariables $entry]
-        incr divided
-      }
-      lappend out $entry
-    }
-  }
-  if {$in_timing} {
-    error "abstract: $path ends inside a timing group"
-  }
-  set channel [open $path w]
-  puts -nonewline $channel [join $out \n]
-  close $channel
-  return $divided
-}
-set late_derate [global_late_derate]
-set divided [divide_delay_arcs $view_lib $late_derate]
-puts "abstract: divided $divided delay table rows of the $corner view by the late derate $late_derate"
 
 # The supply nets' pin layers, and the centre of every via that joins
 # one of them to the layer below: {net {layer {{x y} ...}}} in um
