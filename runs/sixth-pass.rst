@@ -57,11 +57,14 @@ things were measured:
   the least load) in four sessions on the signed-off engine's final
   database, with the constraints read before or after the extraction and
   the derates as set or at 1.0.
-- The abstract writer read the constraints before the extraction, and its
-  views held some timing with no wires: the fifth pass's slow view reads
-  423.60 ps there, and its fall arc is 9.4 ps under the table written
-  after the extraction at each of the three loads compared (1.44, 23.04
-  and 46.08 fF).
+- The abstract writer read the constraints (whose port-budget search
+  times the block) before the extraction, and wrote the view with no
+  timing report between: the fifth pass's slow view reads 423.60 ps
+  there, and its fall arc is 9.4 ps under the tables of those four
+  sessions, each of which reported a path before writing, at each of the
+  three loads compared (1.44, 23.04 and 46.08 fF). The cause is taken to
+  be timing left from before the extraction; it was not traced inside the
+  tool.
 
 A first mend (commit 7459f39) divided the views' delay arcs by the late
 derate, on the reading that the view carried it; the four sessions above
