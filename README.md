@@ -27,10 +27,10 @@ miss is the engine abstract's doing: drawn one rectangle a strap, its
 supply pins take the engine's whole current at their middles, and the
 abstract now written one rectangle a via reads 0.58% on the same routed
 top. That abstract, a last hold repair on the routed wires that also
-times the scan ports, and gating checks in the routed stages are in the
-flow; a trial of the hold repair's first version on a copy of the routed
-top passed func hold at every corner in sign-off's timing, and no layout
-built by the committed flow has been signed off. What each level misses
+times the scan ports, gating checks in the routed stages, and the sixth
+pass's mends (below) are in the flow; the sixth pass lays the top out
+again on them (`runs/sixth-pass.rst`), and no layout built by the
+committed flow has been signed off. What each level misses
 stands in `signoff/pending`. See "Closed and open" below.
 
 ## RTL freeze
@@ -140,6 +140,19 @@ Open:
   reroute of every signal net moved hold to -20.6 ps, the flow did not
   time the scan ports' hold (func mode cuts them) nor the clock gates'
   enables, and sized for slew only before the reroute.
+- Sixth pass (`runs/sixth-pass.rst`), in the flow, in no finished layout
+  yet: the stages after the clock tree choose the port budgets'
+  reference register on wires (placement estimates, or the routed
+  extraction in the routed stages) as sign-off does on its extraction;
+  chosen with no wires, it was 40 to 44 ps early on the trial top's
+  extracted wires, which made the flow's port-path setup optimistic and
+  its hold pessimistic, the cause of the `vtx_tready` miss and its ten
+  hold buffers. The abstract writer reads the extraction before the
+  constraints: written the other way, the views held arcs 9.4 to 11.3 ps
+  under the same engine's view written on its extracted timing. The top's
+  ECO stage routes again only the nets it changes. Every stage of the top
+  stamps the engine's views. The gap between flat timing and sign-off on
+  the path out of `u_engine0/cand_data[64]` is not explained by these.
 - Mended in the flow, in no layout yet: a last hold repair stage
   (`flow/lib/eco_hold.tcl`) after the ECO stage, which repairs on the
   ECO's routed wires and routes again only the nets it changes, and which
@@ -150,7 +163,8 @@ Open:
   timing of it (`--only slack`) passed func hold at every corner; shift
   hold from `scan_in[16]` (not timed by that version) and setup -27.9 ps
   from `vtx_tready`, whose hold and setup budgets meet on paths with ten
-  hold buffers, stayed open (`runs/fifth-pass.rst`).
+  hold buffers, stayed open (`runs/fifth-pass.rst`); the sixth pass
+  traced that setup miss (above).
 - Top IR drop: VDD 2.09% and VSS 2.18% at the engines against the top's
   1.0% share. Cause: the analysis draws a hard block's current at the
   middle of each supply pin rectangle, and the engine's abstract drew each
@@ -159,12 +173,15 @@ Open:
   the same routed top the drop then reads 0.58% and 0.56%, and the top's
   grid built on it has the same shapes. The top rebuilds from its
   floorplan on it; no layout with it exists yet.
-- The clean clone's top was built with the engine's views and GDS held
-  back (`make -o`) after the ECO script changed; the engine's ECO stage,
-  run again on the d8e1715 script in a scratch checkout, wrote the same
-  database. The ECO script has changed again since (shared procedures,
-  scan-port and gating checks), so the engine's ECO stage runs again in
-  the next clean build; whether it writes the same database is not known.
+- The clean clone's top was built with the engine's final database and
+  GDS held back (`make -o`) after the ECO script changed; the engine's ECO
+  stage, run again on the d8e1715 script in a scratch checkout, wrote the
+  same database. The flow has changed since (shared ECO procedures,
+  scan-port and gating checks, the constraints read on wires in every
+  stage after the tree), so the engine's stages from the tree on run
+  again in the next clean build and its sign-off must be run again; the
+  sixth pass's top uses the signed-off engine's database with views
+  written by the committed abstract writer.
 - Own checks on the fifth pass's top (`make own-checks`): flat timing
   equals sign-off at the top's endpoints but for func hold at SS
   (-22.7 ps flat against -10.4 ps on the engine's view, on a path out of
@@ -192,7 +209,8 @@ Open:
   since `feed.tcl` is an input of both levels' tree stage; it chooses to
   keep wires by the level's name; its DRT-1231 fallback (a kept net's
   wires taken off when the router finds a pin without access) has never
-  run. No stage sizes for slew after the last route. The engine's flow
+  run, and the top's ECO stage now keeps every unchanged wire, which the
+  fourth pass's trial of that stopped on. No stage sizes for slew after the last route. The engine's flow
   reads the hold of its `scan_in[0]` path 4.4 ps better than sign-off;
   not traced.
 - ECO revisions and their sign-off configurations are not started.
