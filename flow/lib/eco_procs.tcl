@@ -125,16 +125,81 @@ proc legalize_changes {keep} {
   }
 }
 
+# The cells that are new since note_layout, or whose master or place
+# changed
+proc changed_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {!([dict exists $::eco_cells_before $name] && [dict get $::eco_cells_before $name] eq [inst_state $inst])} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# The standard cells whose outline comes within margin um of one of the
+# given cells' outlines
+proc neighbour_cells {cells margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {int(round($margin * $dbu))}]
+  set step [expr {10 * $dbu}]
+  set bins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $step}]} {$bx <= [$box xMax] / $step} {incr bx} {
+      for {set by [expr {[$box yMin] / $step}]} {$by <= [$box yMax] / $step} {incr by} {
+        dict lappend bins $bx,$by $inst
+      }
+    }
+  }
+  set found {}
+  foreach cell $cells {
+    set box [$cell getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $step}]} {$bx <= $x1 / $step} {incr bx} {
+      for {set by [expr {$y0 / $step}]} {$by <= $y1 / $step} {incr by} {
+        if {![dict exists $bins $bx,$by]} {
+          continue
+        }
+        foreach other [dict get $bins $bx,$by] {
+          set near [$other getBBox]
+          if {[$near xMax] >= $x0 && [$near xMin] <= $x1 && [$near yMax] >= $y0 && [$near yMin] <= $y1} {
+            dict set found [$other getName] $other
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
 # The routed nets whose pins, or whose cells' masters or places, changed
-# since note_layout, as a dict of names
+# since note_layout, and the routed nets of the standard cells within
+# neighbour_margin um of a changed cell, as a dict of names. A changed
+# cell can take the access to a neighbour's pin whose net keeps its
+# wires, which is taken to be why, in the sixth pass's top ECO that kept
+# the wires of every net but the changed ones, the router stopped twice
+# in its third round with DRT-1231 (a pin without an access point), on
+# u_router.c_fields[52]/SI and engine_cfg_wdata[48]/D, each time after
+# about 35 minutes; whether changed cells stood beside those two was not
+# seen. The margin takes the cells abutting in the row and those in the
+# rows above and below (0.27 um high). On the detailed route's database
+# of that top, 1,000 cells had 10,775 within 1.0 um.
+set neighbour_margin 0.3
 proc changed_routed_nets {} {
   set block [ord::get_db_block]
   set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::eco_cells_before $name] && [dict get $::eco_cells_before $name] eq [inst_state $inst]} {
-      continue
-    }
+  set cells [changed_cells]
+  set neighbours [neighbour_cells $cells $::neighbour_margin]
+  foreach inst [concat $cells $neighbours] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [routed_net $net]} {
@@ -142,6 +207,7 @@ proc changed_routed_nets {} {
       }
     }
   }
+  puts "eco: [llength $cells] changed cells, [llength $neighbours] standard cells within $::neighbour_margin um of them"
   foreach net [$block getNets] {
     set name [$net getName]
     if {[routed_net $net] && !([dict exists $::eco_nets_before $name] && [dict get $::eco_nets_before $name] eq [net_pins $net])} {
