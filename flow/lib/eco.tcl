@@ -429,22 +429,26 @@ global_connect
 report_stage eco_repair
 
 # Take the wires off the nets to be routed again. Where wires are kept,
-# only the nets whose pins, or whose cells' masters or places, changed
-# lose them, and every other wire stays as the repair above timed it.
-# Taking the wires off every signal net (the fifth pass) moved the top's
-# hold from +10.0 ps after repair to -20.6 ps at FF on the new wires, and
-# cost a full route; the last hold repair stage's trial, which routed only
-# its changed nets, went from +10.0 ps to +1.7 ps. Taking the wires off
-# every net laid the top's register tree anew: two of its leaf buffers
-# then read 90 to 102 ps at FF behind one 2.0 kOhm segment. In the fourth
-# pass's trial that kept the unchanged signal nets' wires, the router
-# stopped in its third round with DRT-1231 on the scan input of a
-# register beside a hold buffer, a net that had kept its wires; route_eco
-# now takes such a net's wires off and routes again. Two earlier trials
-# kept the wires after this session's own extraction had rewritten them:
-# one laid every guide again (111,820 violations at 30% of the first
-# round) and the other found the kept nets' pins unconnected.
-take_wires_off [expr {$keep_wires ? "changed" : "all"}]
+# the clock nets whose pins, or whose cells' masters or places, did not
+# change keep the wires that the repair above was timed on, and every
+# signal net is routed again. Taking the wires off every net laid the
+# top's register tree anew: two of its leaf buffers then read 90 to
+# 102 ps at FF behind one 2.0 kOhm segment, and hold fell from +10.0 ps
+# to -60.1 ps (fourth pass). Keeping the unchanged signal nets' wires too
+# was tried twice. In the fourth pass the router stopped in its third
+# round with DRT-1231 on the scan input of a register beside a hold
+# buffer. In the sixth pass (2,597 nets routed again, 47,992 kept) it
+# stopped so twice, on u_router.c_fields[52]/SI and
+# engine_cfg_wdata[48]/D, and route_eco took each net's wires off and
+# routed again; the third try went through 64 rounds but stayed at 1,509
+# violations from the sixth round on (M1 and M2 spacing and M2 shorts,
+# many between clock nets and the rails), after 9,117 s in all. The last
+# hold repair stage, whose only changes are new buffers, keeps the
+# unchanged nets' wires. Two earlier trials kept the wires after this
+# session's own extraction had rewritten them: one laid every guide again
+# (111,820 violations at 30% of the first round) and the other found the
+# kept nets' pins unconnected.
+take_wires_off [expr {$keep_wires ? "changed_clock" : "all"}]
 global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
 
 route_eco [file join $report_dir eco_drc.rpt] $keep_wires

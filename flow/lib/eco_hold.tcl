@@ -1,13 +1,13 @@
 # Last hold repair on the routed database
 #
 # The ECO stage repairs on the detailed route's wires and then routes
-# again the nets that it changed (the engine: every net), which moves
-# hold: in the fifth pass, whose ECO routed every signal net again, the
-# clean clone's top went from +10.0 ps after the ECO's repair to -20.6 ps
-# at FF on the new wires (paths between the relays' registers and the
-# register tree). This stage repairs the hold misses left on the ECO's
-# own wires, and routes again only the nets that its buffers change, so
-# that every other wire stays as it was timed. A level with no hold miss
+# every signal net again (the engine: every net), which moves hold: in
+# the fifth pass the clean clone's top went from +10.0 ps after the ECO's
+# repair to -20.6 ps at FF on the new wires (paths between the relays'
+# registers and the register tree). This stage repairs the hold misses
+# left on the ECO's own wires, and routes again only the nets that its
+# buffers change and their neighbours' signal nets, so that every other
+# wire stays as it was timed. A level with no hold miss
 # on those wires keeps the ECO's database and extraction as they are.
 
 source flow/lib/common.tcl

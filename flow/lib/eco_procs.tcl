@@ -182,7 +182,7 @@ proc neighbour_cells {cells margin} {
 }
 
 # The routed nets whose pins, or whose cells' masters or places, changed
-# since note_layout, and the routed nets of the standard cells within
+# since note_layout, and the signal nets of the standard cells within
 # neighbour_margin um of a changed cell, as a dict of names. A changed
 # cell can take the access to a neighbour's pin whose net keeps its
 # wires, which is taken to be why, in the sixth pass's top ECO that kept
@@ -190,7 +190,7 @@ proc neighbour_cells {cells margin} {
 # in its third round with DRT-1231 (a pin without an access point), on
 # u_router.c_fields[52]/SI and engine_cfg_wdata[48]/D, each time after
 # about 35 minutes; whether changed cells stood beside those two was not
-# seen. The margin takes the cells abutting in the row and those in the
+# seen, and no route has run with this yet. The margin takes the cells abutting in the row and those in the
 # rows above and below (0.27 um high). On the detailed route's database
 # of that top, 1,000 cells had 10,775 within 1.0 um.
 set neighbour_margin 0.3
@@ -199,10 +199,20 @@ proc changed_routed_nets {} {
   set changed {}
   set cells [changed_cells]
   set neighbours [neighbour_cells $cells $::neighbour_margin]
-  foreach inst [concat $cells $neighbours] {
+  foreach inst $cells {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [routed_net $net]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  # The neighbours' signal nets only: their clock nets keep the wires that
+  # the tree was timed on
+  foreach inst $neighbours {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [routed_net $net] && [$net getSigType] eq "SIGNAL"} {
         dict set changed [$net getName] 1
       }
     }
