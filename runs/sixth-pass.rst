@@ -91,4 +91,56 @@ The top laid out again
 The clean clone of the fifth pass (``/var/cache`` checkout, the engine's
 final database and GDS held back with ``make -o`` since the flow's
 scripts changed), brought to commit 7a71de5, rebuilt the engine's three
-views and the top from its grid at 12 threads (``make top THREADS=12``).
+views and the top from its grid at 12 threads (``make top THREADS=12``),
+beside the clean engine pass below (4 threads).
+
+========================= ========= ========== ========= ======== ===========
+Stage                     Time (s)  WNS (ps)   TNS (ps)  Hold     Cells
+========================= ========= ========== ========= ======== ===========
+grid                      210       -          -         -        -
+global placement          380       -138.8     -49,716   +37.5    40,488
+placement                 66        +58.9      0         +37.8    40,890
+clock tree                120       -780.8     -38,311   -853.5   42,328
+tree repair               244       -18.6      -28.8     +1.9     49,747
+global route              112       -48.9      -15,166   -27.4    49,747
+detailed route            3,863     -53.8      -2,057    -50.3    49,747
+ECO, after repair         -         +10.5      0         +10.0    52,334
+ECO, after its route      9,117     -53.8      -460.1    -24.2    52,334
+========================= ========= ========== ========= ======== ===========
+
+Each stage's own report line (``build/honeyeater_vtx/*.log``): the tree
+and its repair on placement estimates, the global route on the router's
+parasitics, the detailed route and the ECO on their extractions; hold is
+the worse of the slow and fast corners. The global route had no overflow
+(9.21% of the resources used, M2 18.05% the most). The detailed route
+ended with 0 violations. Against the fifth pass's clean clone, the tree
+repair ended with 1,223 fewer cells (49,747 against 50,970) and -18.6 ps
+of setup against +5.8 ps, and the detailed route read -53.8 ps against
+-97.7 ps; the ECO's repair read +10.5 ps and +10.0 ps of hold (fifth
+pass: +2.6 ps and +10.0 ps), with 91 buffers for slow loads and two
+delay buffers ahead of the register tree (the latency gap went from
++81.4 ps to +3.7 ps).
+
+The ECO stage of commit 7a71de5 kept the wires of every net that its
+changes left alone (47,992 nets) and routed 2,597 nets again. The router
+stopped in its third round with DRT-1231 (a pin without an access point)
+on ``u_router.c_fields[52]/SI``, and again on
+``engine_cfg_wdata[48]/D``; each time the stage took that net's wires off
+and routed again from the first round. The third try passed its third
+round, but its violations went 7,597, 2,273, 2,174, 1,517 and then stayed
+at 1,509 from the sixth round to the 64th: M1 and M2 spacing (258 and
+404), M2 shorts (464), end-of-line keep-outs and cut spacing on V3 and V5,
+many between clock nets (``clknet_0_*``, ``u_registers.setting_clk``) and
+the rails. The database has those violations and is not used further.
+The ECO stage again routes every signal net (commit b9632e0). The cause
+of the stuck violations was not traced.
+
+The clean engine pass
+---------------------
+
+The flow's changes reach every stage of the engine after its tree, so a
+clean clone of commit 533dcad builds the engine again from synthesis
+(``make engine THREADS=4`` and then ``make signoff-engine``), beside the
+top above. Its ECO stage started on the scripts of that commit; commits
+f2c6b16 and b9632e0 changed only the branch of the ECO procedures that
+keeps wires, which the engine does not take.
