@@ -28,9 +28,12 @@ supply pins take the engine's whole current at their middles, and the
 abstract now written one rectangle a via reads 0.58% on the same routed
 top. That abstract, a last hold repair on the routed wires that also
 times the scan ports, gating checks in the routed stages, and the sixth
-pass's mends (below) are in the flow; the sixth pass lays the top out
-again on them (`runs/sixth-pass.rst`), and no layout built by the
-committed flow has been signed off. What each level misses
+pass's mends (below) are in the flow. The sixth pass laid the top out
+again on them to its ECO stage (`runs/sixth-pass.rst`): the detailed
+route had no violations, but the ECO's route, which kept every unchanged
+wire, was left with 1,509 violations, and the ECO stage again routes
+every signal net. No layout built by the committed flow has been signed
+off. What each level misses
 stands in `signoff/pending`. See "Closed and open" below.
 
 ## RTL freeze
@@ -149,10 +152,17 @@ Open:
   its hold pessimistic, the cause of the `vtx_tready` miss and its ten
   hold buffers. The abstract writer reads the extraction before the
   constraints: written the other way, the views held arcs 9.4 to 11.3 ps
-  under the same engine's view written on its extracted timing. The top's
-  ECO stage routes again only the nets it changes. Every stage of the top
-  stamps the engine's views. The gap between flat timing and sign-off on
-  the path out of `u_engine0/cand_data[64]` is not explained by these.
+  under the same engine's view written on its extracted timing. Every
+  stage of the top stamps the engine's views. The gap between flat timing
+  and sign-off on the path out of `u_engine0/cand_data[64]` is not
+  explained by these. The sixth pass's top ECO, keeping every unchanged
+  wire, stopped twice on pins without access points (DRT-1231) and then
+  stayed at 1,509 router violations for 59 rounds (cause not traced);
+  the ECO stage routes every signal net again, and a stage that keeps
+  wires (the last hold repair) also frees the signal nets of cells within
+  0.3 um of a changed cell, which no route has used yet. A clean clone
+  builds the engine again on the committed flow; its sign-off is not yet
+  recorded.
 - Mended in the flow, in no layout yet: a last hold repair stage
   (`flow/lib/eco_hold.tcl`) after the ECO stage, which repairs on the
   ECO's routed wires and routes again only the nets it changes, and which
@@ -208,9 +218,9 @@ Open:
   (one corner) from `flow/lib/feed.tcl` instead of mending them there,
   since `feed.tcl` is an input of both levels' tree stage; it chooses to
   keep wires by the level's name; its DRT-1231 fallback (a kept net's
-  wires taken off when the router finds a pin without access) has never
-  run, and the top's ECO stage now keeps every unchanged wire, which the
-  fourth pass's trial of that stopped on. No stage sizes for slew after the last route. The engine's flow
+  wires taken off when the router finds a pin without access) has run
+  only in the sixth pass's kept-wire ECO, twice, each time followed by a
+  route from the first round, and that route did not converge. No stage sizes for slew after the last route. The engine's flow
   reads the hold of its `scan_in[0]` path 4.4 ps better than sign-off;
   not traced.
 - ECO revisions and their sign-off configurations are not started.
