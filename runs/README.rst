@@ -54,6 +54,9 @@ Run                     Commit  Level           Stage     WNS (ps)  TNS (ps) Hol
 :doc:`fourth-pass`      d8e1715 top             sign-off  -18.2     -94      -89.4   0        0       -
 :doc:`fifth-pass`       a86fe7a top             routed    -14.6     -38      -20.6   0        0       -
 :doc:`fifth-pass`       a86fe7a top             sign-off  -27.9     -1,120   -68.8   0        0       -
+:doc:`sixth-pass`       7a71de5 top             glob. rt. -48.9     -15,166  -27.4   0        not run -
+:doc:`sixth-pass`       7a71de5 top             det. rt.  -53.8     -2,057   -50.3   0        0       -
+:doc:`sixth-pass`       7a71de5 top             routed    -53.8     -460     -24.2   0        1,509   -
 ======================= ======= =============== ========= ========= ======== ======= ======== ======= ===============
 
 Sign-off rows are the sign-off command's figures on the routed layout,
@@ -71,6 +74,10 @@ the detailed route; routed rows count the router's violations as DRC).
 The fourth-pass sign-off row and the fifth-pass rows are that clone's top
 after its ECO stage of the named commit; the routed row is the ECO
 stage's own reading after its reroute.
+The sixth-pass rows are the same clone's top laid out again from its
+grid on the signed-off engine's views written by the named commit; its
+routed row is the ECO stage's route that kept the unchanged wires and
+ended with 1,509 router violations.
 
 The engine row of commit a999a44
 was placed with a working copy of ``flow/vtx_engine/floorplan.tcl`` that
