@@ -121,6 +121,21 @@ pass: +2.6 ps and +10.0 ps), with 91 buffers for slow loads and two
 delay buffers ahead of the register tree (the latency gap went from
 +81.4 ps to +3.7 ps).
 
+The global route's usage table (``global_route.log``)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1633668        294906           18.05%             0 /  0 /  0
+    M3             2083835        181036            8.69%             0 /  0 /  0
+    M4             1601933        242590           15.14%             0 /  0 /  0
+    M5             1583428         18775            1.19%             0 /  0 /  0
+    M6             1072870         95646            8.91%             0 /  0 /  0
+    M7             1064152             8            0.00%             0 /  0 /  0
+    Total          9039886        832961            9.21%             0 /  0 /  0
+
+The detailed route's worst setup endpoints were the collector's beat
+registers (``u_collector.beat_low[38]`` at -53.8 ps), which the ECO's
+repair brought to +10.5 ps on the same wires.
+
 The ECO stage of commit 7a71de5 kept the wires of every net that its
 changes left alone (47,992 nets) and routed 2,597 nets again. The router
 stopped in its third round with DRT-1231 (a pin without an access point)
