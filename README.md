@@ -223,6 +223,14 @@ Open:
   route from the first round, and that route did not converge. No stage sizes for slew after the last route. The engine's flow
   reads the hold of its `scan_in[0]` path 4.4 ps better than sign-off;
   not traced.
+- The engine's views hold no derate (`write_timing_model` writes the
+  same arcs with and without the engine's derates), so the top's 5%
+  derates stand for the engine's own; arcs that pass the engine's
+  typical-only memories get 5% at the top where the engine's constraints
+  give them 10%. The abstract session leaves only the clock undriven: the
+  engine's data and scan inputs keep their BUFx4 driving cell, where the
+  hand-off asks for views written from constraints without a driving
+  cell.
 - ECO revisions and their sign-off configurations are not started.
 
 ## Using the repository
