@@ -22,8 +22,14 @@ report_stage eco_hold_start
 
 set hold [sta::worst_slack -min]
 if {$hold >= 0} {
-  file copy -force [file join $build_dir eco.odb] [file join $build_dir eco_hold.odb]
-  file copy -force $eco_spef [file join $build_dir eco_hold.spef]
+  # A copy keeps its source's date, older than this stage's stamp, and
+  # make then ran the stage again on every call (the sixth pass's clean
+  # engine): the copies are dated now
+  foreach {source target} [list [file join $build_dir eco.odb] [file join $build_dir eco_hold.odb] \
+                              $eco_spef [file join $build_dir eco_hold.spef]] {
+    file copy -force $source $target
+    file mtime $target [clock seconds]
+  }
   puts [format "eco_hold: hold %.1f ps on the ECO's wires; kept the ECO's database" [expr {$hold * 1e12}]]
   exit
 }
