@@ -158,4 +158,28 @@ clean clone of commit 533dcad builds the engine again from synthesis
 (``make engine THREADS=4`` and then ``make signoff-engine``), beside the
 top above. Its ECO stage started on the scripts of that commit; commits
 f2c6b16 and b9632e0 changed only the branch of the ECO procedures that
-keeps wires, which the engine does not take.
+keeps wires, which the engine does not take. The engine's stages ran at
+4 threads beside the top's 12, and took longer than in the third pass
+(detailed route 8,490 s against 4,486 s).
+
+========================= ========= ========== ========= ======== ===========
+Stage                     Time (s)  WNS (ps)   TNS (ps)  Hold     Cells
+========================= ========= ========== ========= ======== ===========
+synthesis                 210       -          -         -        -
+global placement          503       -63.7      -2,339    +12.4    50,169
+placement                 127       -7.7       -125.2    +12.5    50,468
+clock tree                141       -73.2      -6,358    -390.2   51,080
+tree repair               1,832     -29.2      -358.4    +8.4     53,425
+global route              134       -71.4      -5,561    -7.9     53,425
+detailed route            8,490     -51.4      -1,637    -8.8     53,425
+ECO, after repair         -         +9.9       0         +10.0    53,705
+ECO, after its route      7,755     -10.9      -56.1     +7.2     53,705
+last hold repair          115       -10.9      -56.1     +7.2     53,705
+threshold swaps           351       +0.2       0         +7.2     53,705
+========================= ========= ========== ========= ======== ===========
+
+The detailed route and the ECO's route (every net) ended with 0
+violations. The last hold repair found no hold miss and kept the ECO's
+database; its copies kept the ECO's date, older than the stage's stamp,
+so that the next make call ran the stage again (commit 7166b3e dates the
+copies). Final, stream and the three views took 117, 17 and 98 to 100 s.
