@@ -57,6 +57,8 @@ Run                     Commit  Level           Stage     WNS (ps)  TNS (ps) Hol
 :doc:`sixth-pass`       7a71de5 top             glob. rt. -48.9     -15,166  -27.4   0        not run -
 :doc:`sixth-pass`       7a71de5 top             det. rt.  -53.8     -2,057   -50.3   0        0       -
 :doc:`sixth-pass`       7a71de5 top             routed    -53.8     -460     -24.2   0        1,509   -
+:doc:`sixth-pass`       533dcad engine          sign-off  +0.2      0        +7.2    0        0       -
+:doc:`sixth-pass`       533dcad top             glob. rt. -61.4     -6,329   -68.1   0        not run -
 ======================= ======= =============== ========= ========= ======== ======= ======== ======= ===============
 
 Sign-off rows are the sign-off command's figures on the routed layout,
@@ -77,7 +79,9 @@ stage's own reading after its reroute.
 The sixth-pass rows are the same clone's top laid out again from its
 grid on the signed-off engine's views written by the named commit; its
 routed row is the ECO stage's route that kept the unchanged wires and
-ended with 1,509 router violations.
+ended with 1,509 router violations. The sixth pass's rows of commit
+533dcad are a clean clone of that commit: the engine built from
+synthesis and signed off, and the top on its views to the global route.
 
 The engine row of commit a999a44
 was placed with a working copy of ``flow/vtx_engine/floorplan.tcl`` that

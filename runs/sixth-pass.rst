@@ -183,3 +183,44 @@ violations. The last hold repair found no hold miss and kept the ECO's
 database; its copies kept the ECO's date, older than the stage's stamp,
 so that the next make call ran the stage again (commit 7166b3e dates the
 copies). Final, stream and the three views took 117, 17 and 98 to 100 s.
+
+The engine's sign-off on that clone (``make signoff-engine THREADS=4``,
+2,372 s, without ``--record``): **SIGNOFF PASS vtx_engine**, 30 checks
+passed, frozen, antenna, rebuilt and levels not applicable. Its figures:
+
+================================ ===========================================
+Item                             Reading
+================================ ===========================================
+setup, func, SS                  +0.21 ps (``g_lane[0]`` residual into its multiplier)
+setup, func, TT / FF             +273.6 ps / +419.2 ps
+hold, func and shift, SS/TT/FF   +24.2 ps / +13.5 ps / +7.2 ps
+clock-pin slew, TT               44.75 ps against 60 ps
+port-register skew, SS           13.6 ps against 52.0 ps
+IR drop                          VDD 0.817%, VSS 0.675% against 1.5%
+slew, capacitance                worst 0.297 ns against 0.32 ns; 11.5 fF against 23.04 fF
+DRC, LVS, routing                pass; 0 of 54,093 signal nets open
+power on the workload            48.82 mW
+cells after synthesis            47,411
+================================ ===========================================
+
+Before ``make`` went on to the top in that clone, the last hold repair's
+copies were dated by hand (``touch``), as commit 7166b3e's stage now
+does, so that make did not run the stage again.
+
+The top on the new engine
+-------------------------
+
+The same clone then built the top from synthesis to its global route on
+the new engine's views (``make build/honeyeater_vtx/global_route.odb
+THREADS=6``, commit 533dcad's files, which the top's stages to the global
+route share with the later commits): synthesis 160 s, grid 239 s,
+global placement 510 s, placement 69 s (+10.1 ps), tree 128 s, tree
+repair 298 s (-19.6 ps, hold +8.3 ps, 50,494 cells), global route 246 s
+(-61.4 ps, TNS -6,329 ps, hold -68.1 ps on the router's parasitics; no
+overflow, 9.23% of the resources used). The next session goes on from there
+with the later commits' ECO stage (every signal net routed again), whose
+stamps the engine's ECO and last hold repair stages will also read as
+changed: their scripts changed since 533dcad only in the branch that keeps
+wires and in the copies' dates, which the engine does not use or which
+do not change its database.
+

@@ -18,7 +18,9 @@ south edge, with every port on the north edge.
 **Status: not signed off.** The RTL is frozen. Both levels have every
 stage from synthesis to GDS, built in one clean `make signoff` clone
 (`runs/third-pass.rst`, `runs/fourth-pass.rst`, `runs/fifth-pass.rst`).
-The engine is signed off (SIGNOFF PASS). The clean clone's top, laid out
+The engine is signed off (SIGNOFF PASS), and signed off again on the
+committed flow in a clean clone of commit 533dcad (sixth pass); the
+top's latest sign-off (fifth pass) is on the third pass's engine. The clean clone's top, laid out
 again from its routed database with the mended ECO stage (fifth pass),
 misses setup by 27.9 ps, hold by 20.6 ps in func mode and 68.8 ps in
 shift mode, the slew limit on one pin by 4 ps, and IR drop (2.09% against
@@ -53,12 +55,12 @@ table.
 | Coverage, top | 90% of lines and branches | 99.5% of lines, 98.9% of branches | `--only coverage`, RTL of commit 85b0292 |
 | Mutants caught, engine | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `--only mutants`, commit 85b0292 (`runs/mutants.rst`) |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `--only mutants`, commit 85b0292 |
-| Engine setup slack at SS, routed | at least 0 | +0.42 ps | `make signoff-engine` in the clean `make signoff` clone, commit ec687a2 (`runs/third-pass.rst`) |
-| Engine hold slack, routed | at least 0 | +2.7 ps at FF | same run |
-| Engine static IR drop | 1.5% of 2.5% | VDD 0.817%, VSS 0.675% | same run |
-| Engine DRC, LVS, routing, equivalence, gate-level bench, faults | clean | pass; 0 router violations | same run |
-| Engine clock tree | the limits' | port registers within 13.5 ps of their mean; clock-pin slew 47.5 ps at TT against 60 ps | same run |
-| Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks pass; frozen, antenna, rebuilt and levels not applicable) | same run |
+| Engine setup slack at SS, routed | at least 0 | +0.21 ps (third pass's engine, which the fifth pass's top uses: +0.42 ps) | `make signoff-engine` in the clean clone of commit 533dcad (`runs/sixth-pass.rst`); third pass: clean `make signoff` clone, commit ec687a2 (`runs/third-pass.rst`) |
+| Engine hold slack, routed | at least 0 | +7.2 ps at FF (third pass: +2.7 ps) | same runs |
+| Engine static IR drop | 1.5% of 2.5% | VDD 0.817%, VSS 0.675% (both passes) | same runs |
+| Engine DRC, LVS, routing, equivalence, gate-level bench, faults | clean | pass; 0 router violations | same runs |
+| Engine clock tree | the limits' | port registers within 13.6 ps of their mean; clock-pin slew 44.75 ps at TT against 60 ps (third pass: 13.5 ps, 47.5 ps) | same runs |
+| Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks pass; frozen, antenna, rebuilt and levels not applicable) in both | same runs |
 | Engine power on the workload | none | 48.8 mW (SRAM power estimated) | same run |
 | Top setup slack at SS, routed | at least 0 | -27.9 ps, input port `vtx_tready` into the output clock gate's enable, a gating check that the flow did not time (open) | `make signoff-top` in the clean `make signoff` clone, ECO stage of commit a86fe7a (`runs/fifth-pass.rst`) |
 | Top hold slack, routed | at least 0 | -10.4 ps at SS, -11.0 ps at TT, -20.6 ps at FF in func mode; -68.8 ps at SS, -51.4 ps at TT, -44.5 ps at FF in shift mode, from `scan_in[16]` (open) | same run |
@@ -161,8 +163,11 @@ Open:
   the ECO stage routes every signal net again, and a stage that keeps
   wires (the last hold repair) also frees the signal nets of cells within
   0.3 um of a changed cell, which no route has used yet. A clean clone
-  builds the engine again on the committed flow; its sign-off is not yet
-  recorded.
+  of commit 533dcad built the engine again on the committed flow and
+  signed it off (SIGNOFF PASS, setup +0.21 ps at SS, hold +7.2 ps at FF;
+  not written to `runs/signoff.csv`), and built the top on its views to
+  the global route; the top's detailed route, ECO, last hold repair and
+  sign-off on that engine are the next step.
 - Mended in the flow, in no layout yet: a last hold repair stage
   (`flow/lib/eco_hold.tcl`) after the ECO stage, which repairs on the
   ECO's routed wires and routes again only the nets it changes, and which
