@@ -204,8 +204,8 @@ cells after synthesis            47,411
 ================================ ===========================================
 
 Before ``make`` went on to the top in that clone, the last hold repair's
-copies were dated by hand (``touch``), as commit 7166b3e's stage now
-does, so that make did not run the stage again.
+copies were dated with ``touch``, as commit 7166b3e's stage now dates
+them, so that make did not run the stage again.
 
 The top on the new engine
 -------------------------
