@@ -182,42 +182,46 @@ proc neighbour_cells {cells margin} {
 }
 
 # The routed nets whose pins, or whose cells' masters or places, changed
-# since note_layout, and the signal nets of the standard cells within
-# neighbour_margin um of a changed cell, as a dict of names. A changed
-# cell can take the access to a neighbour's pin whose net keeps its
-# wires, which is taken to be why, in the sixth pass's top ECO that kept
-# the wires of every net but the changed ones, the router stopped twice
-# in its third round with DRT-1231 (a pin without an access point), on
-# u_router.c_fields[52]/SI and engine_cfg_wdata[48]/D, each time after
+# since note_layout, as a dict of names; with neighbours, also the signal
+# nets of the standard cells within neighbour_margin um of a changed
+# cell (their clock nets keep the wires that the tree was timed on). A
+# changed cell can take the access to a neighbour's pin whose net keeps
+# its wires, which is taken to be why, in the sixth pass's top ECO that
+# kept the wires of every net but the changed ones, the router stopped
+# twice in its third round with DRT-1231 (a pin without an access point),
+# on u_router.c_fields[52]/SI and engine_cfg_wdata[48]/D, each time after
 # about 35 minutes; whether changed cells stood beside those two was not
-# seen, and no route has run with this yet. The margin takes the cells abutting in the row and those in the
-# rows above and below (0.27 um high). On the detailed route's database
-# of that top, 1,000 cells had 10,775 within 1.0 um.
+# seen, and no route has run with this yet. The margin takes the cells
+# abutting in the row and those in the rows above and below (0.27 um
+# high). On the detailed route's database of that top, 1,000 cells had
+# 10,775 within 1.0 um.
 set neighbour_margin 0.3
-proc changed_routed_nets {} {
+proc changed_routed_nets {neighbours} {
   set block [ord::get_db_block]
   set changed {}
   set cells [changed_cells]
-  set neighbours [neighbour_cells $cells $::neighbour_margin]
+  set near {}
+  if {$neighbours} {
+    set near [neighbour_cells $cells $::neighbour_margin]
+    puts "eco: [llength $cells] changed cells, [llength $near] standard cells within $::neighbour_margin um of them"
+  }
+  # Each cell with whether all its routed nets count (a changed cell) or
+  # only its signal nets (a neighbour)
+  set kinds {}
+  foreach inst $near {
+    dict set kinds $inst 0
+  }
   foreach inst $cells {
+    dict set kinds $inst 1
+  }
+  dict for {inst all} $kinds {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [routed_net $net]} {
+      if {$net ne "NULL" && [routed_net $net] && ($all || [$net getSigType] eq "SIGNAL")} {
         dict set changed [$net getName] 1
       }
     }
   }
-  # The neighbours' signal nets only: their clock nets keep the wires that
-  # the tree was timed on
-  foreach inst $neighbours {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [routed_net $net] && [$net getSigType] eq "SIGNAL"} {
-        dict set changed [$net getName] 1
-      }
-    }
-  }
-  puts "eco: [llength $cells] changed cells, [llength $neighbours] standard cells within $::neighbour_margin um of them"
   foreach net [$block getNets] {
     set name [$net getName]
     if {[routed_net $net] && !([dict exists $::eco_nets_before $name] && [dict get $::eco_nets_before $name] eq [net_pins $net])} {
@@ -233,7 +237,8 @@ proc changed_routed_nets {} {
 proc take_wires_off {which} {
   set changed {}
   if {$which ne "all"} {
-    set changed [changed_routed_nets]
+    # Where every signal net is routed again, no neighbour need be freed
+    set changed [changed_routed_nets [expr {$which eq "changed"}]]
   }
   set taken 0
   set kept 0
