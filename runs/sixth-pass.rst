@@ -203,6 +203,11 @@ power on the workload            48.82 mW
 cells after synthesis            47,411
 ================================ ===========================================
 
+.. image:: images/vtx_engine_final_sixth.png
+
+The signed-off engine of that clone, every wire drawn
+(``flow/lib/image.tcl`` with ``STAGE=final`` on its final database).
+
 Before ``make`` went on to the top in that clone, the last hold repair's
 copies were dated with ``touch``, as commit 7166b3e's stage now dates
 them, so that make did not run the stage again.
