@@ -20,8 +20,8 @@ stage from synthesis to GDS, built in one clean `make signoff` clone
 (`runs/third-pass.rst`, `runs/fourth-pass.rst`, `runs/fifth-pass.rst`).
 The engine is signed off (SIGNOFF PASS), and signed off again on the
 committed flow in a clean clone of commit 533dcad (sixth pass); the
-top's latest sign-off (fifth pass) is on the third pass's engine. The clean clone's top, laid out
-again from its routed database with the mended ECO stage (fifth pass),
+top's latest sign-off (fifth pass) is on the third pass's engine. The
+clean clone's top, laid out again from its routed database with the mended ECO stage (fifth pass),
 misses setup by 27.9 ps, hold by 20.6 ps in func mode and 68.8 ps in
 shift mode, the slew limit on one pin by 4 ps, and IR drop (2.09% against
 its 1.0% share); its other checks pass, DRC and LVS included. The IR
@@ -55,14 +55,14 @@ table.
 | Coverage, top | 90% of lines and branches | 99.5% of lines, 98.9% of branches | `--only coverage`, RTL of commit 85b0292 |
 | Mutants caught, engine | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `--only mutants`, commit 85b0292 (`runs/mutants.rst`) |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `--only mutants`, commit 85b0292 |
-| Engine setup slack at SS, routed | at least 0 | +0.21 ps (third pass's engine, which the fifth pass's top uses: +0.42 ps) | `make signoff-engine` in the clean clone of commit 533dcad (`runs/sixth-pass.rst`); third pass: clean `make signoff` clone, commit ec687a2 (`runs/third-pass.rst`) |
+| Engine setup slack at SS, routed | at least 0 | +0.21 ps (sixth pass); +0.42 ps on the third pass's engine, which the fifth pass's top uses | `make signoff-engine` in the clean clone of commit 533dcad (`runs/sixth-pass.rst`); third pass: clean `make signoff` clone, commit ec687a2 (`runs/third-pass.rst`) |
 | Engine hold slack, routed | at least 0 | +7.2 ps at FF (third pass: +2.7 ps) | same runs |
 | Engine static IR drop | 1.5% of 2.5% | VDD 0.817%, VSS 0.675% (both passes) | same runs |
 | Engine DRC, LVS, routing, equivalence, gate-level bench, faults | clean | pass; 0 router violations | same runs |
 | Engine clock tree | the limits' | port registers within 13.6 ps of their mean; clock-pin slew 44.75 ps at TT against 60 ps (third pass: 13.5 ps, 47.5 ps) | same runs |
 | Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks pass; frozen, antenna, rebuilt and levels not applicable) in both | same runs |
 | Engine power on the workload | none | 48.8 mW (SRAM power estimated) | same run |
-| Top setup slack at SS, routed | at least 0 | -27.9 ps, input port `vtx_tready` into the output clock gate's enable, a gating check that the flow did not time (open) | `make signoff-top` in the clean `make signoff` clone, ECO stage of commit a86fe7a (`runs/fifth-pass.rst`) |
+| Top setup slack at SS, routed | at least 0 | -27.9 ps, input port `vtx_tready` into the output clock gate's enable and `collector_tvalid` (open; cause found in the sixth pass: the flow chose the port budgets' reference register on clock arrivals with no wires, 40 ps early) | `make signoff-top` in the clean `make signoff` clone, ECO stage of commit a86fe7a (`runs/fifth-pass.rst`) |
 | Top hold slack, routed | at least 0 | -10.4 ps at SS, -11.0 ps at TT, -20.6 ps at FF in func mode; -68.8 ps at SS, -51.4 ps at TT, -44.5 ps at FF in shift mode, from `scan_in[16]` (open) | same run |
 | Top static IR drop | 1.0% of 2.5% | VDD 2.09%, VSS 2.18% at the engines' supply nodes (open); 0.58% / 0.56% on the same routed top with the engine abstract of commit 9643197, which no layout uses yet | same run; the IR analysis run again on its final DEF (`runs/fifth-pass.rst`) |
 | Top DRC | clean | pass; the deck ran on 276 of 1,377 windows | same run |
@@ -225,8 +225,8 @@ Open:
   keep wires by the level's name; its DRT-1231 fallback (a kept net's
   wires taken off when the router finds a pin without access) has run
   only in the sixth pass's kept-wire ECO, twice, each time followed by a
-  route from the first round, and that route did not converge. No stage sizes for slew after the last route. The engine's flow
-  reads the hold of its `scan_in[0]` path 4.4 ps better than sign-off;
+  route from the first round, and that route did not converge. No stage
+  sizes for slew after the last route. The engine's flow reads the hold of its `scan_in[0]` path 4.4 ps better than sign-off;
   not traced.
 - The engine's views hold no derate (`write_timing_model` writes the
   same arcs with and without the engine's derates), so the top's 5%
