@@ -36,7 +36,15 @@ if {$hold >= 0} {
 
 note_layout
 global_route -start_incremental
+# The repair legalizes the whole block as it inserts buffers: on the
+# seventh pass's top it moved 18,959 of 52,173 cells, whose nets then
+# lost their wires (17,157 nets taken off and 33,705 already bare, a full
+# route). With every placed cell locked, the same repair in a trial
+# session inserted the same 1,240 buffers to the same hold (+10.0 ps)
+# and moved no cell.
+set locked [lock_placed_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+unlock_cells $locked
 legalize_changes 1
 check_placement -verbose
 global_connect

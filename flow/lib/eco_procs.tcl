@@ -105,24 +105,35 @@ proc note_layout {} {
   }
 }
 
+# Lock the placed cells, or with only_seen those whose master
+# note_layout saw, and return them
+proc lock_placed_cells {{only_seen 0}} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && (!$only_seen || ([dict exists $::eco_cells_before $name] &&
+        [lindex [dict get $::eco_cells_before $name] 0] eq [[$inst getMaster] getName]))} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+proc unlock_cells {cells} {
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Legalize the new and resized cells; with keep, around the cells whose
 # master note_layout saw, which stay where they are
 proc legalize_changes {keep} {
   set locked {}
   if {$keep} {
-    foreach inst [[ord::get_db_block] getInsts] {
-      set name [$inst getName]
-      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::eco_cells_before $name] &&
-          [lindex [dict get $::eco_cells_before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
+    set locked [lock_placed_cells 1]
   }
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  unlock_cells $locked
 }
 
 # The cells that are new since note_layout, or whose master or place
