@@ -59,6 +59,9 @@ Run                     Commit  Level           Stage     WNS (ps)  TNS (ps) Hol
 :doc:`sixth-pass`       7a71de5 top             routed    -53.8     -460     -24.2   0        1,509   -
 :doc:`sixth-pass`       533dcad engine          sign-off  +0.2      0        +7.2    0        0       -
 :doc:`sixth-pass`       533dcad top             glob. rt. -61.4     -6,329   -68.1   0        not run -
+:doc:`seventh-pass`     7855724 top             det. rt.  -59.2     -212     -57.4   0        0       -
+:doc:`seventh-pass`     7855724 top             routed    -54.4     -535     -20.1   0        0       -
+:doc:`seventh-pass`     7855724 top             sign-off  +9.6      0        -18.0   0        0       -
 ======================= ======= =============== ========= ========= ======== ======= ======== ======= ===============
 
 Sign-off rows are the sign-off command's figures on the routed layout,
@@ -82,6 +85,11 @@ routed row is the ECO stage's route that kept the unchanged wires and
 ended with 1,509 router violations. The sixth pass's rows of commit
 533dcad are a clean clone of that commit: the engine built from
 synthesis and signed off, and the top on its views to the global route.
+The seventh-pass rows are that clone, brought to the named commit, taking
+the top from that global route; its routed row is the ECO stage's own
+reading after its reroute, and its sign-off row follows the threshold
+swaps (the last hold repair was stopped and the ECO's database carried
+forward).
 
 The engine row of commit a999a44
 was placed with a working copy of ``flow/vtx_engine/floorplan.tcl`` that

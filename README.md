@@ -16,27 +16,20 @@ its two vertex stores and reciprocal table, and the three track stores on the
 south edge, with every port on the north edge.
 
 **Status: not signed off.** The RTL is frozen. Both levels have every
-stage from synthesis to GDS, built in one clean `make signoff` clone
-(`runs/third-pass.rst`, `runs/fourth-pass.rst`, `runs/fifth-pass.rst`).
-The engine is signed off (SIGNOFF PASS), and signed off again on the
-committed flow in a clean clone of commit 533dcad (sixth pass); the
-top's latest sign-off (fifth pass) is on the third pass's engine. The
-clean clone's top, laid out again from its routed database with the mended ECO stage (fifth pass),
-misses setup by 27.9 ps, hold by 20.6 ps in func mode and 68.8 ps in
-shift mode, the slew limit on one pin by 4 ps, and IR drop (2.09% against
-its 1.0% share); its other checks pass, DRC and LVS included. The IR
-miss is the engine abstract's doing: drawn one rectangle a strap, its
-supply pins take the engine's whole current at their middles, and the
-abstract now written one rectangle a via reads 0.58% on the same routed
-top. That abstract, a last hold repair on the routed wires that also
-times the scan ports, gating checks in the routed stages, and the sixth
-pass's mends (below) are in the flow. The sixth pass laid the top out
-again on them to its ECO stage (`runs/sixth-pass.rst`): the detailed
-route had no violations, but the ECO's route, which kept every unchanged
-wire, was left with 1,509 violations, and the ECO stage again routes
-every signal net. No layout built by the committed flow has been signed
-off. What each level misses
-stands in `signoff/pending`. See "Closed and open" below.
+stage from synthesis to GDS, built by the committed flow in one clean
+clone (`runs/sixth-pass.rst`, `runs/seventh-pass.rst`). The engine is
+signed off (SIGNOFF PASS, clean clone of commit 533dcad, sixth pass).
+The top on that engine, laid out by the flow of commit 7855724 from its
+global route (seventh pass), passes every sign-off group but two:
+hold misses by 15.4 ps at SS, 8.3 ps at TT and 18.0 ps at FF (both
+modes), and slew by 2.5 ps on one pin; setup (+9.6 ps), IR drop (0.62%
+against its 1.0% share), DRC, LVS, routing and the rest pass. Its last
+hold repair stage, whose repair moved 18,959 cells and so routed the
+whole block again, was stopped and the ECO's database carried forward;
+commit 0684070 locks the placed cells during that repair (same buffers,
+same hold, no cell moved, in a trial session), and no signed-off layout
+has it yet. What each level misses stands in `signoff/pending`. See
+"Closed and open" below.
 
 ## RTL freeze
 
@@ -62,12 +55,12 @@ table.
 | Engine clock tree | the limits' | port registers within 13.6 ps of their mean; clock-pin slew 44.75 ps at TT against 60 ps (third pass: 13.5 ps, 47.5 ps) | same runs |
 | Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks pass; frozen, antenna, rebuilt and levels not applicable) in both | same runs |
 | Engine power on the workload | none | 48.8 mW (SRAM power estimated) | same run |
-| Top setup slack at SS, routed | at least 0 | -27.9 ps, input port `vtx_tready` into the output clock gate's enable and `collector_tvalid` (open; cause found in the sixth pass: the flow chose the port budgets' reference register on clock arrivals with no wires, 40 ps early) | `make signoff-top` in the clean `make signoff` clone, ECO stage of commit a86fe7a (`runs/fifth-pass.rst`) |
-| Top hold slack, routed | at least 0 | -10.4 ps at SS, -11.0 ps at TT, -20.6 ps at FF in func mode; -68.8 ps at SS, -51.4 ps at TT, -44.5 ps at FF in shift mode, from `scan_in[16]` (open) | same run |
-| Top static IR drop | 1.0% of 2.5% | VDD 2.09%, VSS 2.18% at the engines' supply nodes (open); 0.58% / 0.56% on the same routed top with the engine abstract of commit 9643197, which no layout uses yet | same run; the IR analysis run again on its final DEF (`runs/fifth-pass.rst`) |
+| Top setup slack at SS, routed | at least 0 | +9.6 ps (the fifth pass's -27.9 ps from `vtx_tready` is gone with the port budgets' reference register chosen on wires) | `make signoff-top SIGNOFF_FLAGS=--record` in the clean clone of commit 533dcad brought to 7855724, top from its global route (`runs/seventh-pass.rst`) |
+| Top hold slack, routed | at least 0 | -15.4 ps at SS, -8.3 ps at TT, -18.0 ps at FF, the same in both modes (open; the shift-mode miss from `scan_in[16]` is gone) | same run |
+| Top static IR drop | 1.0% of 2.5% | VDD 0.62%, VSS 0.61% | same run |
 | Top DRC | clean | pass; the deck ran on 276 of 1,377 windows | same run |
 | Top LVS, clock tree, RTL match, equivalence, gate-level bench, grid, mutants, parasitics, corners, macros | pass | pass | same run |
-| Top slew | 0.32 ns | 0.324 ns on one pin, `u_collector.g_hold[3].held[2]` (open) | same run |
+| Top slew | 0.32 ns | 0.3225 ns on one pin, `_56479_/Y` (open) | same run |
 | Engine cells | 27,000 estimate, 54,000 ceiling | 43,518 logic cells after synthesis (1.61 times the estimate) | CI run of commit 568796d |
 | Top cells (own logic) | 16,000 estimate, 32,000 ceiling | 36,854 logic cells after synthesis, over the ceiling (open) | CI run of commit 568796d |
 | Engine outline | about 1.6:1 | 160.5 x 100.4 um core, 164.9 x 104.8 um die | engine floorplan, commit 9a7b2ac |
@@ -75,17 +68,18 @@ table.
 | Four-state simulation | no control output unknown after reset | passes at both levels | `make fourstate` in the clean `make signoff` clone (RTL frozen since ae9aa4c) |
 | Scan shift | every chain shifts | engine 4 x 1,247 flops (fourth pass) and the top's 20 chains of 91 to 2,961 flops pass (Verilator) | `make scan-shift` on the final netlists of the clean `make signoff` clone: engine and top of the fourth pass, 2,247 s; the top again on the fifth pass's final netlist (`SCAN_LEVELS=honeyeater_vtx`) |
 
-![Routed quadrant engine](runs/images/vtx_engine_final.png)
+![Routed quadrant engine](runs/images/vtx_engine_final_sixth.png)
 
-The routed quadrant engine of the third pass's clean `make signoff` (commit
-387dc49's threshold swaps), with every wire drawn.
+The signed-off quadrant engine of the sixth pass (clean clone of commit
+533dcad), with every wire drawn.
 
-![Routed top](runs/images/honeyeater_vtx_final.png)
+![Routed top](runs/images/honeyeater_vtx_final_seventh.png)
 
-The routed top of the fifth pass (the clean clone's top after the mended ECO stage of commit a86fe7a, on the signed-off engine's views): the four engines
-(as their abstracts) in a row on the south edge, the event buffers and sine
-table at the west end, the candidate list at the east end, and the spine
-above the engines.
+The routed top of the seventh pass, as sign-off read it (flow of commit
+7855724 from the global route, on the sixth pass's engine): the four
+engines (as their abstracts) in a row on the south edge, the event
+buffers and sine table at the west end, the candidate list at the east
+end, and the spine above the engines.
 
 Figures that rest on the SRAM models are estimates, because every macro has
 a typical-only timing view. Each run is recorded in `runs/`.
@@ -105,7 +99,8 @@ Closed:
 - The flow of both levels from synthesis to GDS: scan, floorplan, grid,
   placement, clock trees, repair at SS and FF, global and detailed route, a
   timing-repair (ECO) stage on the routed database, a last hold repair
-  that routes only what it changes (in no layout yet), threshold swaps
+  meant to route only what it changes (stopped in the seventh pass;
+  see Open), threshold swaps
   that keep every wire, fill, stream, and the abstract and Liberty views. Routed
   stages are timed on one extraction read into each corner, which equals
   sign-off's slack.
@@ -117,7 +112,13 @@ Closed:
   wide memory rows, are matched by proof (`[[retimed]]`).
 - The engine, signed off: SIGNOFF PASS in the clean `make signoff` clone
   (commit ec687a2), setup +0.42 ps at SS, hold +2.7 ps at FF, clock-pin
-  slew 47.5 ps at TT, IR drop 0.817%, DRC 0 and LVS clean.
+  slew 47.5 ps at TT, IR drop 0.817%, DRC 0 and LVS clean; and again,
+  built from synthesis by the committed flow, in a clean clone of commit
+  533dcad (sixth pass): setup +0.21 ps, hold +7.2 ps at FF, 44.75 ps.
+- The top's setup (+9.6 ps at SS), IR drop (0.62% against 1.0%) and the
+  scan ports' hold, each a miss of the fifth pass, pass in the seventh
+  pass's sign-off, with DRC, LVS, routing, clocks, equivalence and the
+  gate-level bench.
 - Repair on the routed database: the ECO stage splits clock leaves whose
   register pins read over 60 ps on the routed wires (the engine's clock-pin
   slew went from 88.6 ps to 47.5 ps at TT), sizes up drivers and buffers
@@ -135,76 +136,51 @@ Closed:
 Open:
 - The design is not signed off; `signoff/pending` lists every miss seen
   with its figure.
-- Top, clean clone, fifth pass (ECO stage of commit a86fe7a, with the
-  latency match measured on the routed extraction): setup -27.9 ps at SS
-  on the gating check of the output clock gate's enable from the port
-  `vtx_tready`; hold -10.4 ps at SS, -11.0 ps at TT and -20.6 ps at FF in
-  func mode (track relay registers into their stage registers) and
-  -68.8 ps at SS in shift mode (`scan_in[16]`); slew 0.324 ns on one pin
-  against 0.32 ns. The ECO's repair had read +2.6 ps and +10.0 ps; its
-  reroute of every signal net moved hold to -20.6 ps, the flow did not
-  time the scan ports' hold (func mode cuts them) nor the clock gates'
-  enables, and sized for slew only before the reroute.
-- Sixth pass (`runs/sixth-pass.rst`), in the flow, in no finished layout
-  yet: the stages after the clock tree choose the port budgets'
-  reference register on wires (placement estimates, or the routed
-  extraction in the routed stages) as sign-off does on its extraction;
-  chosen with no wires, it was 40 to 44 ps early on the trial top's
-  extracted wires, which made the flow's port-path setup optimistic and
-  its hold pessimistic, the cause of the `vtx_tready` miss and its ten
-  hold buffers. The abstract writer reads the extraction before the
-  constraints: written the other way, the views held arcs 9.4 to 11.3 ps
-  under the same engine's view written on its extracted timing. Every
-  stage of the top stamps the engine's views. The gap between flat timing
-  and sign-off on the path out of `u_engine0/cand_data[64]` is not
-  explained by these. The sixth pass's top ECO, keeping every unchanged
-  wire, stopped twice on pins without access points (DRT-1231) and then
-  stayed at 1,509 router violations for 59 rounds (cause not traced);
-  the ECO stage routes every signal net again, and a stage that keeps
-  wires (the last hold repair) also frees the signal nets of cells within
-  0.3 um of a changed cell, which no route has used yet. A clean clone
-  of commit 533dcad built the engine again on the committed flow and
-  signed it off (SIGNOFF PASS, setup +0.21 ps at SS, hold +7.2 ps at FF;
-  not written to `runs/signoff.csv`), and built the top on its views to
-  the global route; the top's detailed route, ECO, last hold repair and
-  sign-off on that engine are the next step.
-- Mended in the flow, in no layout yet: a last hold repair stage
-  (`flow/lib/eco_hold.tcl`) after the ECO stage, which repairs on the
-  ECO's routed wires and routes again only the nets it changes, and which
-  times the scan ports' hold as shift mode does; the routed stages now
-  time gating and recovery/removal checks. A trial of that stage's first
-  version on a copy of the clean clone's routed top took hold from
-  -20.6 ps to +1.7 ps after routing only the changed nets, and sign-off's
-  timing of it (`--only slack`) passed func hold at every corner; shift
-  hold from `scan_in[16]` (not timed by that version) and setup -27.9 ps
-  from `vtx_tready`, whose hold and setup budgets meet on paths with ten
-  hold buffers, stayed open (`runs/fifth-pass.rst`); the sixth pass
-  traced that setup miss (above).
-- Top IR drop: VDD 2.09% and VSS 2.18% at the engines against the top's
-  1.0% share. Cause: the analysis draws a hard block's current at the
-  middle of each supply pin rectangle, and the engine's abstract drew each
-  M6 strap across the engine as one rectangle. The abstract writer now
-  writes one rectangle for each via below the strap (commit 9643197); on
-  the same routed top the drop then reads 0.58% and 0.56%, and the top's
-  grid built on it has the same shapes. The top rebuilds from its
-  floorplan on it; no layout with it exists yet.
-- The clean clone's top was built with the engine's final database and
-  GDS held back (`make -o`) after the ECO script changed; the engine's ECO
-  stage, run again on the d8e1715 script in a scratch checkout, wrote the
-  same database. The flow has changed since (shared ECO procedures,
-  scan-port and gating checks, the constraints read on wires in every
-  stage after the tree), so the engine's stages from the tree on run
-  again in the next clean build and its sign-off must be run again; the
-  sixth pass's top uses the signed-off engine's database with views
-  written by the committed abstract writer.
-- Own checks on the fifth pass's top (`make own-checks`): flat timing
-  equals sign-off at the top's endpoints but for func hold at SS
-  (-22.7 ps flat against -10.4 ps on the engine's view, on a path out of
-  `u_engine0`; not traced); the engines' registers read as alone. The
-  clock-arrival check fails at SS (skew 174.6 to 272.2 ps into the
-  engines against 109.6 ps; cause not traced); the IR sum fails on the
-  top's drop at the engines (2.908% VDD, 2.856% VSS against 2.5%). Each
-  miss stands in `signoff/pending`.
+- Top, seventh pass (`runs/seventh-pass.rst`; the sixth pass's clean
+  clone brought to commit 7855724, top from its global route on the
+  signed-off engine): hold -15.4 ps at SS (out of `u_engine2/cand_data`
+  into the collector), -8.3 ps at TT and -18.0 ps at FF (track relay
+  registers into the engine port registers), the same in shift mode;
+  slew 0.3225 ns on one pin against 0.32 ns. The ECO's repair read
+  +10.0 ps of hold on the detailed route's wires, and its route of every
+  signal net moved it to -20.1 ps. The last hold repair stage, meant to
+  repair on those wires and route only what it changes, moved 18,959
+  cells in its repair (the resizer legalized the whole block) and so
+  would have routed the whole block again; it was stopped and the ECO's
+  database carried forward. Commit 0684070 locks every placed cell
+  during that repair: on the same database a trial session inserted the
+  same 1,240 buffers to the same +10.0 ps and moved no cell. No
+  signed-off layout has it yet. The engine's own stamps for its ECO,
+  last hold repair and threshold swaps were rewritten by hand in that
+  clone and given back their dates, since their scripts' changes do not
+  reach the engine (read in full; `runs/seventh-pass.rst`).
+- The setup of the collector's beat registers rests on the threshold
+  swaps: after the ECO's route the path from `u_collector.pick_engine[0]`
+  read -54.4 ps (its capture clock 164 ps before its launch clock, and
+  two buffers on long wires), and the swaps moved 170 cells to the
+  fastest flavour (+9.6 ps). The top's register tree spreads 274 ps
+  (fifth pass) and no stage balances those two branches.
+- Own checks on the seventh pass's top (`make own-checks`): the IR sum
+  passes (worst VDD 0.916% at `u_engine2`, 0.817% of it the engine's,
+  against 2.5%), and so do the floorplans, the SLVT share and flat setup
+  (+9.6 ps at the top's endpoints, as sign-off; +0.2 ps in the engines,
+  as alone). Flat hold reads -33.0 ps at SS on the path out of
+  `u_engine2/cand_data[68]` that sign-off reads at -15.4 ps on the
+  engine's view (the fifth pass: -22.7 ps against -10.4 ps; not traced),
+  and -19.0 ps at FF against sign-off's -18.0 ps. The clock-arrival
+  check fails at SS (skew 174.0 to 270.0 ps into the engines against
+  109.6 ps) and now also at FF (91.8 to 170.0 ps): the top's register
+  tree spreads 242.5 ps at SS and the registers that feed the engines sit
+  late in it (cause not traced). Each miss stands in `signoff/pending`.
+- Routes that keep wires: a trial of the mended last hold repair on the
+  seventh pass's ECO database (7,341 nets routed again, 44,443 kept,
+  neighbours freed for the first time) stopped in its third round with
+  DRT-1231 on `u_collector.g_hold[0].held[4]/D`, a kept net's pin, as
+  the sixth pass's kept-wire ECO did twice; the fallback took that net's
+  wires off and routed again from the first round. So freeing the
+  neighbours' signal nets within 0.3 um did not keep the router from
+  stopping; the cause is not traced. Its second try was in its second
+  round when this was written (6,614 violations after the first).
 - The top's own logic is over the planned cell ceiling.
 - Review findings not mended: synthesis keeps every register (a blanket keep
   in `flow/lib/synth.tcl`); moving the keep into the RTL was measured
