@@ -129,3 +129,48 @@ pins written one rectangle a via.
 
 The top of the seventh pass that sign-off read, every wire drawn
 (``flow/lib/image.tcl`` with ``STAGE=final`` on its final database).
+
+The own checks
+--------------
+
+``make own-checks`` on the same clone after sign-off (01:26 to 01:49
+UTC): flat timing, clock arrivals, IR sum and the final targets.
+
+================================ ===========================================
+Check                            Reading
+================================ ===========================================
+flat setup, func, SS             +9.6 ps at the top's endpoints, as sign-off; +0.2 ps in each engine, as alone
+flat hold, func and shift, SS    -33.0 ps, 203 endpoints, ``u_engine2/cand_data[68]`` into ``collector_data[185]`` (sign-off on the view: -15.4 ps)
+flat hold, func and shift, FF    -19.0 ps, 747 endpoints (sign-off: -18.0 ps)
+clock arrivals, SS               skew into the engines 174.0 to 270.0 ps, out of them 20.0 to 77.0 ps, against 109.6 ps
+clock arrivals, FF               skew into the engines 91.8 to 170.0 ps, out of them 38.3 to 87.8 ps
+IR sum                           pass: worst VDD 0.916% at ``u_engine2`` (engine 0.817% + top 0.099%), VSS 0.776%, against 2.5%
+final floorplans and targets     pass, but the top's cells after synthesis (36,854 against 32,000; pending)
+================================ ===========================================
+
+The clock-arrival check at FF failed for the first time (the fifth pass's
+top met it at FF) and had no pending row when it ran, so the run ended
+with status 2; the row is in ``signoff/pending`` since commit 009726a,
+and ``make clock-report`` on the same clone then read both corners as
+pending (exit 0).
+The top's register tree spreads 242.5 ps at SS (826.8 to 1,069.3 ps,
+mean 885.6 ps) and 195.5 ps at FF; the engines' registers read 799.5 to
+952.9 ps at SS. The registers that feed the engines
+(``engine_trk_data``, ``engine_cfg_wdata``) sit late in the top's tree;
+why the tree puts them there was not traced.
+
+A trial of the mended last hold repair
+--------------------------------------
+
+A scratch clone of commit 0684070 (``/var/cache``, its engine views and
+the ECO's database and extraction linked from the clone above) ran the
+mended last hold repair at 8 threads, beside the sign-off: the repair
+inserted the same 1,240 buffers (+10.0 ps of hold before routing), no
+cell moved, and 6,894 standard cells lay within 0.3 um of the new ones;
+7,341 nets lost their wires, 44,443 kept them and 2,850 had none. The
+router's first try read 6,062 and then 717 violations, and stopped in its
+third round with DRT-1231 on ``u_collector.g_hold[0].held[4]$_DFF_P_/D``
+(its net ``collector_data[355]`` had kept its wires); the stage took that
+net's wires off and routed again from the first round (6,614 violations
+after it, 1,261 after its second round). Each round over the whole block took 20 to 30 minutes at 8
+threads beside the sign-off.
