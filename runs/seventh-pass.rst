@@ -174,3 +174,11 @@ third round with DRT-1231 on ``u_collector.g_hold[0].held[4]$_DFF_P_/D``
 net's wires off and routed again from the first round (6,614 violations
 after it, 1,261 after its second round). Each round over the whole block took 20 to 30 minutes at 8
 threads beside the sign-off.
+
+The scan shift
+--------------
+
+``make scan-shift SCAN_LEVELS=honeyeater_vtx`` on the seventh pass's
+final netlist of the top (Verilator, 01:49 to 02:20 UTC, most of it the
+compile): 20 chains of 91 to 2,962 flops, each shifted through, pass.
+The engine's chains were not simulated again in this pass.
