@@ -176,7 +176,8 @@ Open:
   seventh pass's ECO database (7,341 nets routed again, 44,443 kept,
   neighbours freed for the first time) stopped in its third round with
   DRT-1231 on `u_collector.g_hold[0].held[4]/D`, a kept net's pin, as
-  the sixth pass's kept-wire ECO did twice; the fallback took that net's
+  the sixth pass's kept-wire ECO did twice (that route then stayed at
+  1,509 violations for 59 rounds, untraced); the fallback took that net's
   wires off and routed again from the first round. So freeing the
   neighbours' signal nets within 0.3 um did not keep the router from
   stopping; the cause is not traced. Its second try was in its second
