@@ -172,8 +172,18 @@ router's first try read 6,062 and then 717 violations, and stopped in its
 third round with DRT-1231 on ``u_collector.g_hold[0].held[4]$_DFF_P_/D``
 (its net ``collector_data[355]`` had kept its wires); the stage took that
 net's wires off and routed again from the first round (6,614 violations
-after it, 1,261 after its second round). Each round over the whole block took 20 to 30 minutes at 8
-threads beside the sign-off.
+after it, 1,261 after its second round). Each full round took 20 to 30
+minutes at 8 threads beside the sign-off. The second try then read 952,
+558 and 551 violations, and stayed at 551 from its fifth round to its
+48th, each of those rounds reporting 0 s of elapsed time, as if the
+router opened no work on the markers left (M2 metal spacing 145, M1 67,
+M3 45; rechecks 179; M2 end-of-line keep-outs 33 and shorts 30). A
+watcher that stops a route with no new lowest count in 8 rounds after
+its tenth stopped it (02:28 UTC), before it wrote a database or its
+violation report. So the mended stage does not yet reach a clean route
+on this top: a route that keeps wires got stuck here as in the sixth
+pass's ECO (1,509 violations). Not traced; the markers' nets were not
+listed.
 
 The scan shift
 --------------

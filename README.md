@@ -180,8 +180,10 @@ Open:
   1,509 violations for 59 rounds, untraced); the fallback took that net's
   wires off and routed again from the first round. So freeing the
   neighbours' signal nets within 0.3 um did not keep the router from
-  stopping; the cause is not traced. Its second try was in its second
-  round when this was written (6,614 violations after the first).
+  stopping; the cause is not traced. Its second try then stayed at 551
+  violations from its fifth round to its 48th, each round taking 0 s, and
+  was stopped: the mended stage does not yet reach a clean route on this
+  top, and routes that keep wires have now got stuck twice (untraced).
 - The top's own logic is over the planned cell ceiling.
 - Review findings not mended: synthesis keeps every register (a blanket keep
   in `flow/lib/synth.tcl`); moving the keep into the RTL was measured
