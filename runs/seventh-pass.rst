@@ -56,9 +56,10 @@ ECO's route the worst path ran from ``u_collector.pick_engine[0]``
 the capture register's clock arrives 164 ps before the launch's, and
 the data path's two buffers on long wires take 143 ps and 128 ps. The
 ECO's repair had brought it to -0.6 ps on the detailed route's wires;
-the new wires took it to -54.4 ps. The threshold swaps moved 170 cells on
-those paths to the fastest flavour (+9.6 ps) and 26 cells one flavour
-slower for hold (-20.1 ps to -18.0 ps).
+the new wires took it to -54.4 ps. The threshold swaps moved 170 cells
+to the fastest flavour, which left the worst setup path at +9.6 ps on
+another path, ``vtx_tready`` into the output clock gate's enable, and
+moved 26 cells one flavour slower for hold (-20.1 ps to -18.0 ps).
 
 The last hold repair moved the whole block
 ------------------------------------------
@@ -118,6 +119,35 @@ equivalence, gate-level bench    pass
 power on the workload            231.09 mW, each engine counted at 48.82 mW
 cells after synthesis            39,416 (sign-off's count, engines not counted)
 ================================ ===========================================
+
+Excerpts of sign-off's reports (``timing/func/SS/setup.rpt``, the
+``clk`` group; ``timing/func/FF/hold.rpt`` and ``timing/func/SS/hold.rpt``,
+worst paths first; ``timing/func/SS/max_slew.rpt``)::
+
+    setup, func, SS
+    Startpoint: vtx_tready (input port clocked by clk)
+    Endpoint: u_collector.u_output.u_out_gate.u_icg
+                                            0.0096   slack (MET)
+    hold, func, FF
+    Startpoint: g_relay[1].u_track.data_in[133]$_DFF_P_
+    Endpoint: engine_trk_data[409]$_DFF_P_
+                                           -0.0180   slack (VIOLATED)
+    Startpoint: g_relay[1].u_track.data_in[124]$_DFF_P_
+    Endpoint: engine_trk_data[400]$_DFF_P_
+                                           -0.0168   slack (VIOLATED)
+    Startpoint: g_relay[1].u_track.data_in[82]$_DFF_P_
+    Endpoint: engine_trk_data[358]$_DFF_P_
+                                           -0.0164   slack (VIOLATED)
+    hold, func, SS
+    Startpoint: u_engine2 (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: collector_data[185]$_DFF_P_
+                                           -0.0154   slack (VIOLATED)
+    max slew, SS
+    Pin                                        Limit        Slew       Slack
+    _56479_/Y                               0.320000    0.322458   -0.002458 (VIOLATED)
+
+The top's global route, read in the sixth pass, had no overflow (9.23%
+of the resources used).
 
 The shift-mode hold from ``scan_in[16]`` (-68.8 ps in the fifth pass) is
 gone: the ECO stage now times the scan ports' hold. The setup miss from

@@ -158,7 +158,8 @@ Open:
   swaps: after the ECO's route the path from `u_collector.pick_engine[0]`
   read -54.4 ps (its capture clock 164 ps before its launch clock, and
   two buffers on long wires), and the swaps moved 170 cells to the
-  fastest flavour (+9.6 ps). The top's register tree spreads 274 ps
+  fastest flavour (worst setup then +9.6 ps, on `vtx_tready` into the
+  output clock gate's enable). The top's register tree spreads 274 ps
   (fifth pass) and no stage balances those two branches.
 - Own checks on the seventh pass's top (`make own-checks`): the IR sum
   passes (worst VDD 0.916% at `u_engine2`, 0.817% of it the engine's,
