@@ -38,9 +38,10 @@ report_stage eco_hold_start
 # Pins over Liberty's slew limit (320 ps), and the share of the limit
 # that repair leaves to the new routes (280 ps)
 set slew_margin 12.5
+# In ps, the constraints' unit
 set hold [sta::worst_slack -min]
 set slew_violations [sta::max_slew_violation_count]
-puts [format "eco_hold: hold %.1f ps, %d pins over the slew limit on the ECO's wires" [expr {$hold * 1e12}] $slew_violations]
+puts [format "eco_hold: hold %.1f ps, %d pins over the slew limit on the ECO's wires" $hold $slew_violations]
 if {$hold >= 0 && $slew_violations == 0} {
   # A copy keeps its source's date, older than this stage's stamp, and
   # make then ran the stage again on every call (the sixth pass's clean
