@@ -62,6 +62,8 @@ Run                     Commit  Level           Stage     WNS (ps)  TNS (ps) Hol
 :doc:`seventh-pass`     7855724 top             det. rt.  -59.2     -212     -57.4   0        0       -
 :doc:`seventh-pass`     7855724 top             routed    -54.4     -535     -20.1   0        0       -
 :doc:`seventh-pass`     7855724 top             sign-off  +9.6      0        -18.0   0        0       -
+:doc:`eighth-pass`      f51102f top             routed    -62.8     -898     -3.9    0        0       -
+:doc:`eighth-pass`      f51102f top             sign-off  +7.9      0        +0.1    0        0       -
 ======================= ======= =============== ========= ========= ======== ======= ======== ======= ===============
 
 Sign-off rows are the sign-off command's figures on the routed layout,
@@ -90,6 +92,11 @@ the top from that global route; its routed row is the ECO stage's own
 reading after its reroute, and its sign-off row follows the threshold
 swaps (the last hold repair was stopped and the ECO's database carried
 forward).
+The eighth-pass rows are that clone, brought to the named commit, taking
+the top from the seventh pass's ECO database: its routed row is the last
+hold and slew repair's own reading after its route of every signal net,
+and its sign-off row follows the threshold swaps (hold is the worst of
+SS, TT and FF on the engines' views).
 
 The engine row of commit a999a44
 was placed with a working copy of ``flow/vtx_engine/floorplan.tcl`` that

@@ -1,18 +1,18 @@
 name,figure,value
 honeyeater_vtx,bench_event_cycles,394
-honeyeater_vtx,cell_area_um2,7353.58
+honeyeater_vtx,cell_area_um2,7453.69
 honeyeater_vtx,core_area_um2,128176
 honeyeater_vtx,die_area_um2,132345
 honeyeater_vtx,excepted_endpoints,396
 honeyeater_vtx,exceptions,11
-honeyeater_vtx,hold_slack_ns,-0.018018
+honeyeater_vtx,hold_slack_ns,6.8e-05
 honeyeater_vtx,max_delays_ns,3
 honeyeater_vtx,period_ns,1.0396
-honeyeater_vtx,power_mw,231.086
-honeyeater_vtx,setup_slack_ns,0.009608
+honeyeater_vtx,power_mw,231.095
+honeyeater_vtx,setup_slack_ns,0.007946
 honeyeater_vtx,synth_cells,39416
 honeyeater_vtx,timed_endpoints,38290
-honeyeater_vtx,wire_length_um,479616
+honeyeater_vtx,wire_length_um,481548
 vtx_engine,bench_event_cycles,393
 vtx_engine,cell_area_um2,6929.35
 vtx_engine,core_area_um2,16124.8

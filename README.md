@@ -17,19 +17,20 @@ south edge, with every port on the north edge.
 
 **Status: not signed off.** The RTL is frozen. Both levels have every
 stage from synthesis to GDS, built by the committed flow in one clean
-clone (`runs/sixth-pass.rst`, `runs/seventh-pass.rst`). The engine is
-signed off (SIGNOFF PASS, clean clone of commit 533dcad, sixth pass).
-The top on that engine, laid out by the flow of commit 7855724 from its
-global route (seventh pass), passes every sign-off group but two:
-hold misses by 15.4 ps at SS, 8.3 ps at TT and 18.0 ps at FF (both
-modes), and slew by 2.5 ps on one pin; setup (+9.6 ps), IR drop (0.62%
-against its 1.0% share), DRC, LVS, routing and the rest pass. Its last
-hold repair stage, whose repair moved 18,959 cells and so routed the
-whole block again, was stopped and the ECO's database carried forward;
-commit 0684070 locks the placed cells during that repair (same buffers,
-same hold, no cell moved, in a trial session), and no signed-off layout
-has it yet. What each level misses stands in `signoff/pending`. See
-"Closed and open" below.
+clone (`runs/sixth-pass.rst`, `runs/seventh-pass.rst`,
+`runs/eighth-pass.rst`). The engine is signed off (SIGNOFF PASS, clean
+clone of commit 533dcad, sixth pass). The top on that engine, taken
+from its ECO database through the last hold and slew repair of commit
+f51102f (eighth pass), meets setup (+7.9 ps at SS), hold (+0.1 ps at
+SS, +5.7 ps at TT, +1.8 ps at FF, both modes), IR drop (0.63% against
+its 1.0% share), DRC, LVS, routing and the rest, and misses one
+sign-off item: slew on one pin, 0.3882 ns against 0.32 ns
+(`u_router.g_pending[3].pending_word[104]/D`), which the last route
+laid anew. Sign-off read SIGNOFF FAIL only because the pending hold row
+no longer failed; that row is taken out, and the slew row stays open.
+Flat timing of the whole design still misses hold out of the engines,
+which sign-off reads on the engines' views (see "Closed and open").
+What each level misses stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -55,31 +56,32 @@ table.
 | Engine clock tree | the limits' | port registers within 13.6 ps of their mean; clock-pin slew 44.75 ps at TT against 60 ps (third pass: 13.5 ps, 47.5 ps) | same runs |
 | Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks pass; frozen, antenna, rebuilt and levels not applicable) in both | same runs |
 | Engine power on the workload | none | 48.8 mW (SRAM power estimated) | same run |
-| Top setup slack at SS, routed | at least 0 | +9.6 ps (the fifth pass's -27.9 ps from `vtx_tready` is gone with the port budgets' reference register chosen on wires) | `make signoff-top SIGNOFF_FLAGS=--record` in the clean clone of commit 533dcad brought to 7855724, top from its global route (`runs/seventh-pass.rst`) |
-| Top hold slack, routed | at least 0 | -15.4 ps at SS, -8.3 ps at TT, -18.0 ps at FF, the same in both modes (open; the shift-mode miss from `scan_in[16]` is gone) | same run |
-| Top static IR drop | 1.0% of 2.5% | VDD 0.62%, VSS 0.61% | same run |
+| Top setup slack at SS, routed | at least 0 | +7.9 ps (`vtx_tready` into the output clock gate's enable) | `make signoff-top SIGNOFF_FLAGS=--record` in the clean clone of commit 533dcad brought to f51102f, top from its ECO database of the seventh pass (`runs/eighth-pass.rst`) |
+| Top hold slack, routed | at least 0 | +0.1 ps at SS, +5.7 ps at TT, +1.8 ps at FF, both modes, on the engines' views (flat timing reads less: see Open) | same run |
+| Top static IR drop | 1.0% of 2.5% | VDD 0.63%, VSS 0.61% | same run |
 | Top DRC | clean | pass; the deck ran on 276 of 1,377 windows | same run |
 | Top LVS, clock tree, RTL match, equivalence, gate-level bench, grid, mutants, parasitics, corners, macros | pass | pass | same run |
-| Top slew | 0.32 ns | 0.3225 ns on one pin, `_56479_/Y` (open) | same run |
+| Top slew | 0.32 ns | 0.3882 ns at SS on one pin, `u_router.g_pending[3].pending_word[104]/D` (open) | same run |
+| Top power on the workload | none | 231.10 mW, each engine counted at 48.82 mW | same run |
 | Engine cells | 27,000 estimate, 54,000 ceiling | 43,518 logic cells after synthesis (1.61 times the estimate) | CI run of commit 568796d |
 | Top cells (own logic) | 16,000 estimate, 32,000 ceiling | 36,854 logic cells after synthesis, over the ceiling (open) | CI run of commit 568796d |
 | Engine outline | about 1.6:1 | 160.5 x 100.4 um core, 164.9 x 104.8 um die | engine floorplan, commit 9a7b2ac |
 | Top outline | about 5:1, engines at most 12 um apart | 800.6 x 160.1 um core, 5.00:1, spine 55.4 um, 11.0 um between engines | top floorplan, commit 9a7b2ac |
 | Four-state simulation | no control output unknown after reset | passes at both levels | `make fourstate` in the clean `make signoff` clone (RTL frozen since ae9aa4c) |
-| Scan shift | every chain shifts | engine 4 x 1,247 flops (fourth pass) and the top's 20 chains of 91 to 2,962 flops pass (Verilator) | `make scan-shift` on the final netlists of the clean `make signoff` clone: engine and top of the fourth pass, 2,247 s; the top again on the seventh pass's final netlist (`SCAN_LEVELS=honeyeater_vtx`, `runs/seventh-pass.rst`) |
+| Scan shift | every chain shifts | engine 4 x 1,247 flops (fourth pass) and the top's 20 chains of 91 to 2,962 flops pass (Verilator) | `make scan-shift` on the final netlists of the clean `make signoff` clone: engine and top of the fourth pass, 2,247 s; the top again on the seventh and eighth passes' final netlists (`SCAN_LEVELS=honeyeater_vtx`, `runs/eighth-pass.rst`) |
 
 ![Routed quadrant engine](runs/images/vtx_engine_final_sixth.png)
 
 The signed-off quadrant engine of the sixth pass (clean clone of commit
 533dcad), with every wire drawn.
 
-![Routed top](runs/images/honeyeater_vtx_final_seventh.png)
+![Routed top](runs/images/honeyeater_vtx_final_eighth.png)
 
-The routed top of the seventh pass, as sign-off read it (flow of commit
-7855724 from the global route, on the sixth pass's engine): the four
-engines (as their abstracts) in a row on the south edge, the event
-buffers and sine table at the west end, the candidate list at the east
-end, and the spine above the engines.
+The routed top of the eighth pass, as sign-off read it (flow of commit
+f51102f from the seventh pass's ECO database, on the sixth pass's
+engine): the four engines (as their abstracts) in a row on the south
+edge, the event buffers and sine table at the west end, the candidate
+list at the east end, and the spine above the engines.
 
 Figures that rest on the SRAM models are estimates, because every macro has
 a typical-only timing view. Each run is recorded in `runs/`.
@@ -98,10 +100,10 @@ Closed:
   bench run that rebuilds it (`doc/models.rst`).
 - The flow of both levels from synthesis to GDS: scan, floorplan, grid,
   placement, clock trees, repair at SS and FF, global and detailed route, a
-  timing-repair (ECO) stage on the routed database, a last hold repair
-  meant to route only what it changes (stopped in the seventh pass;
-  see Open), threshold swaps
-  that keep every wire, fill, stream, and the abstract and Liberty views. Routed
+  timing-repair (ECO) stage on the routed database, a last hold and slew
+  repair that inserts and sizes cells with every other cell locked and
+  then routes every signal net again on its kept global route (eighth
+  pass), threshold swaps that keep every wire, fill, stream, and the abstract and Liberty views. Routed
   stages are timed on one extraction read into each corner, which equals
   sign-off's slack.
 - The engine grid over the SRAMs (static drop 0.82% against the 1.5% share)
@@ -115,10 +117,10 @@ Closed:
   slew 47.5 ps at TT, IR drop 0.817%, DRC 0 and LVS clean; and again,
   built from synthesis by the committed flow, in a clean clone of commit
   533dcad (sixth pass): setup +0.21 ps, hold +7.2 ps at FF, 44.75 ps.
-- The top's setup (+9.6 ps at SS), IR drop (0.62% against 1.0%) and the
-  scan ports' hold, each a miss of the fifth pass, pass in the seventh
-  pass's sign-off, with DRC, LVS, routing, clocks, equivalence and the
-  gate-level bench.
+- The top's setup (+7.9 ps at SS), hold at SS, TT and FF in both modes
+  (+0.1, +5.7 and +1.8 ps on the engines' views) and IR drop (0.63%
+  against 1.0%) pass in the eighth pass's sign-off, with DRC, LVS,
+  routing, clocks, equivalence and the gate-level bench.
 - Repair on the routed database: the ECO stage splits clock leaves whose
   register pins read over 60 ps on the routed wires (the engine's clock-pin
   slew went from 88.6 ps to 47.5 ps at TT), sizes up drivers and buffers
@@ -136,55 +138,62 @@ Closed:
 Open:
 - The design is not signed off; `signoff/pending` lists every miss seen
   with its figure.
-- Top, seventh pass (`runs/seventh-pass.rst`; the sixth pass's clean
-  clone brought to commit 7855724, top from its global route on the
-  signed-off engine): hold -15.4 ps at SS (out of `u_engine2/cand_data`
-  into the collector), -8.3 ps at TT and -18.0 ps at FF (track relay
-  registers into the engine port registers), the same in shift mode;
-  slew 0.3225 ns on one pin against 0.32 ns. The ECO's repair read
-  +10.0 ps of hold on the detailed route's wires, and its route of every
-  signal net moved it to -20.1 ps. The last hold repair stage, meant to
-  repair on those wires and route only what it changes, moved 18,959
-  cells in its repair (the resizer legalized the whole block) and so
-  would have routed the whole block again; it was stopped and the ECO's
-  database carried forward. Commit 0684070 locks every placed cell
-  during that repair: on the same database a trial session inserted the
-  same 1,240 buffers to the same +10.0 ps and moved no cell. No
-  signed-off layout has it yet. The engine's own stamps for its ECO,
-  last hold repair and threshold swaps were rewritten by hand in that
-  clone and given back their dates, since their scripts' changes do not
-  reach the engine (read in full; `runs/seventh-pass.rst`).
-- The setup of the collector's beat registers rests on the threshold
-  swaps: after the ECO's route the path from `u_collector.pick_engine[0]`
-  read -54.4 ps (its capture clock 164 ps before its launch clock, and
-  two buffers on long wires), and the swaps moved 170 cells to the
-  fastest flavour (worst setup then +9.6 ps, on `vtx_tready` into the
-  output clock gate's enable). The top's register tree spreads 274 ps
-  (fifth pass) and no stage balances those two branches.
-- Own checks on the seventh pass's top (`make own-checks`): the IR sum
+- Top, eighth pass (`runs/eighth-pass.rst`; the sixth pass's clean
+  clone brought to commit f51102f, top from the seventh pass's ECO
+  database): slew 0.3882 ns at SS on one pin against 0.32 ns
+  (`u_router.g_pending[3].pending_word[104]/D`, 0.367 ns at FF, so its
+  wire sets it), a net whose driver and loads the seventh pass also had
+  and read under the limit; the last route laid it anew after the slew
+  repair, and no stage repairs slew after the last route. Hold passes
+  with little to spare (+0.1 ps at SS): the repair read +10.0 ps before
+  its route of every signal net and -3.9 ps after it, and the threshold
+  swaps brought it back. The engine's and the top's ECO stamps and the
+  engine's threshold-swap stamp were rewritten by hand in that clone and
+  given back their dates, since the only change to their inputs (commit
+  0684070) does not change what those stages do (read in full;
+  `runs/eighth-pass.rst`).
+- The setup of the top rests on the threshold swaps: after the last
+  route the worst setup path read -62.8 ps, and the swaps moved 199 cells
+  to the fastest flavour (+8.2 ps in the flow, +7.9 ps in sign-off, on
+  `vtx_tready` into the output clock gate's enable). In the seventh pass
+  the ECO's route had left `u_collector.pick_engine[0]` at -54.4 ps, its
+  capture clock 164 ps before its launch clock; the top's register tree
+  spreads 243.3 ps (eighth pass) and no stage balances those branches.
+- The engines' views hold the register-to-output arcs of one analysis:
+  on the engine's final layout at SS, with derates at 1.0, the register
+  behind `cand_data[68]` is clocked 12.6 ps later in the max analysis
+  than in the min one, and every entry of the view's tables for that
+  pin lies above the earliest arrival (`runs/eighth-pass.rst`). So the
+  top reads hold out of an engine later than the engine's earliest path,
+  which is the direction and about the size of the gap between flat
+  hold and sign-off's. The flow repairs the top's hold on the views, and
+  leaves those paths that much short; giving them the margin in the
+  top's repair waits for its next layout.
+- Own checks on the eighth pass's top (`make own-checks`): the IR sum
   passes (worst VDD 0.916% at `u_engine2`, 0.817% of it the engine's,
   against 2.5%), and so do the floorplans, the SLVT share and flat setup
-  (+9.6 ps at the top's endpoints, as sign-off; +0.2 ps in the engines,
-  as alone). Flat hold reads -33.0 ps at SS on the path out of
-  `u_engine2/cand_data[68]` that sign-off reads at -15.4 ps on the
-  engine's view (the fifth pass: -22.7 ps against -10.4 ps; not traced),
-  and -19.0 ps at FF against sign-off's -18.0 ps. The clock-arrival
-  check fails at SS (skew 174.0 to 270.0 ps into the engines against
-  109.6 ps) and now also at FF (91.8 to 170.0 ps): the top's register
-  tree spreads 242.5 ps at SS and the registers that feed the engines sit
+  (+7.9 ps at the top's endpoints, as sign-off; +0.2 ps in the engines,
+  as alone). Flat hold reads -14.4 ps at SS (54 endpoints) and -10.2 ps
+  at FF (196), every miss out of an engine's `cand_data` into a candidate
+  relay register, where sign-off reads +0.1 ps and +1.8 ps on the views
+  (the views' register-to-output arcs, above). The clock-arrival check
+  fails at SS (skew 178.3 to 274.6 ps into the engines against
+  109.6 ps) and at FF (95.3 to 174.5 ps): the top's register tree
+  spreads 243.3 ps at SS and the registers that feed the engines sit
   late in it (cause not traced). Each miss stands in `signoff/pending`.
-- Routes that keep wires: a trial of the mended last hold repair on the
-  seventh pass's ECO database (7,341 nets routed again, 44,443 kept,
-  neighbours freed for the first time) stopped in its third round with
-  DRT-1231 on `u_collector.g_hold[0].held[4]/D`, a kept net's pin, as
-  the sixth pass's kept-wire ECO did twice (that route then stayed at
-  1,509 violations for 59 rounds, untraced); the fallback took that net's
-  wires off and routed again from the first round. So freeing the
-  neighbours' signal nets within 0.3 um did not keep the router from
-  stopping; the cause is not traced. Its second try then stayed at 551
-  violations from its fifth round to its 48th, each round taking 0 s, and
-  was stopped: the mended stage does not yet reach a clean route on this
-  top, and routes that keep wires have now got stuck twice (untraced).
+- Routes that keep wires: the route of the last hold repair that kept
+  the unchanged signal nets' wires stopped in its third round with
+  DRT-1231 on a kept net's pin in the seventh pass's trial, and, routed
+  again in the same session, stayed at 551 violations from its fifth
+  round to its 48th (each round 0 s); the sixth pass's kept-wire ECO had
+  stopped so twice and then stayed at 1,509 violations. Both stuck routes
+  followed a DRT-1231 stop and a second route in the same session;
+  whether that is the cause was not traced. No stage keeps signal wires
+  any more (the last repair routes every signal net since commit
+  f51102f), so `take_wires_off changed` and the neighbour search in
+  `flow/lib/eco_procs.tcl` are called by no stage; they stay until both
+  levels' ECO stages run again, since changing that file changes those
+  stages' inputs.
 - The top's own logic is over the planned cell ceiling.
 - Review findings not mended: synthesis keeps every register (a blanket keep
   in `flow/lib/synth.tcl`); moving the keep into the RTL was measured
@@ -204,9 +213,10 @@ Open:
   since `feed.tcl` is an input of both levels' tree stage; it chooses to
   keep wires by the level's name; its DRT-1231 fallback (a kept net's
   wires taken off when the router finds a pin without access) has run
-  only in the sixth pass's kept-wire ECO, twice, each time followed by a
-  route from the first round, and that route did not converge. No stage
-  sizes for slew after the last route. The engine's flow reads the hold of its `scan_in[0]` path 4.4 ps better than sign-off;
+  in the sixth pass's kept-wire ECO twice and in the seventh pass's trial
+  once, each time followed by a route from the first round in the same
+  session, and neither converged. No stage sizes for slew after the last
+  route. The engine's flow reads the hold of its `scan_in[0]` path 4.4 ps better than sign-off;
   not traced.
 - The engine's views hold no derate (`write_timing_model` writes the
   same arcs with and without the engine's derates), so the top's 5%
@@ -233,7 +243,7 @@ Other targets:
 
 | Target | Does |
 |---|---|
-| `make engine` | `vtx_engine` from synthesis to GDS: floorplan, grid, placement, clock tree, repair, routing, ECO stage, last hold repair on the routed wires, threshold swaps, fill, stream, and its abstract (LEF, Liberty at SS, TT and FF) |
+| `make engine` | `vtx_engine` from synthesis to GDS: floorplan, grid, placement, clock tree, repair, routing, ECO stage, last hold and slew repair on the routed wires, threshold swaps, fill, stream, and its abstract (LEF, Liberty at SS, TT and FF) |
 | `make top` | The same for `honeyeater_vtx`, laid out on the routed engine's views and streamed with its GDS |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on both, then the own checks and simulations below; each stage's time goes to `build/LEVEL/stage_times.txt`. `SIGNOFF_FLAGS=--record` renews the levels' rows of `runs/signoff.csv` |
 | `make views` | Hand-off views of both levels under `build/views/` |
