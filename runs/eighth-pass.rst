@@ -191,3 +191,37 @@ check reads the engines' own cells. A flow that repairs the top's hold
 on the views leaves that much too little on the paths out of the
 engines; the next layout of the top can give those paths the margin in
 its repair (not yet done).
+
+A trial of a slew repair that keeps wires
+-----------------------------------------
+
+A scratch clone of commit 79806d1 (``/var/cache``; the threshold-swapped
+top of this pass copied in, the last repair's extraction and the engine's
+views linked from the clone above) ran a trial session at 8 threads,
+beside a CI run: the top loaded as the threshold swaps
+load it, then, with every placed cell locked, ``repair_design
+-slew_margin 12.5``, the new cells legalized around the others, and only
+the changed nets and their neighbours' signal nets routed again
+(``take_wires_off changed``, ``route_eco``), then a new extraction. It is
+no flow stage, and its database is in no sign-off.
+
+================================ ===========================================
+Step                             Reading
+================================ ===========================================
+start (threshold swaps' layout)  setup +8.2 ps, hold +0.1 ps, one pin over the slew limit (388.17 ps at ``u_router.g_pending[3].pending_word[104]/D``)
+repair                           2 pins over 280 ps, 2 BUFx2 inserted (at 509 to 513 um), no cell moved
+route                            35 nets routed again, 54,353 kept, 381 had none; violations 280, 162, 161, 0 in four rounds; 58.5 min
+after the route, new extraction  setup +8.0 ps, hold -0.6 ps at SS (``u_engine0`` into ``g_relay[0].u_candidate.data_stage[185]``, the path at +0.1 ps before), no pin over the slew limit
+================================ ===========================================
+
+So a route that keeps the wires reached 0 violations here, with two new
+cells and no DRT-1231 stop; the two routes that kept wires and got stuck
+(seventh and sixth passes) had each stopped on DRT-1231 first and then
+been routed again in the same session. Its first round still took 27
+minutes and read 280 violations (metal spacing 63 on M1 and 100 on M2,
+shorts 24 on M2 and 35 on M4, the rest end-of-line and cut spacing),
+many for 35 nets; where they lay was not listed. Hold moved by 0.7 ps on
+a path whose cells and nets the repair did not change; whether the
+router rewired its nets or the new extraction reads them differently was
+not traced. A last fixes stage of this kind needs a hold margin of its
+own; it is not yet written.

@@ -194,6 +194,11 @@ Open:
   `flow/lib/eco_procs.tcl` are called by no stage; they stay until both
   levels' ECO stages run again, since changing that file changes those
   stages' inputs.
+  A trial session on the eighth pass's threshold-swapped top repaired
+  its slew pin with two buffers and routed only 35 nets, keeping the
+  rest: 0 violations after four rounds (58.5 min), no pin over the slew
+  limit, setup +8.0 ps, but hold -0.6 ps (from +0.1 ps) on a path that
+  the repair did not change (`runs/eighth-pass.rst`); no stage does this yet.
 - The top's own logic is over the planned cell ceiling.
 - Review findings not mended: synthesis keeps every register (a blanket keep
   in `flow/lib/synth.tcl`); moving the keep into the RTL was measured
