@@ -209,7 +209,7 @@ no flow stage, and its database is in no sign-off.
 Step                             Reading
 ================================ ===========================================
 start (threshold swaps' layout)  setup +8.2 ps, hold +0.1 ps, one pin over the slew limit (388.17 ps at ``u_router.g_pending[3].pending_word[104]/D``)
-repair                           2 pins over 280 ps, 2 BUFx2 inserted (at 509 to 513 um), no cell moved
+repair                           2 pins over 280 ps, 2 BUFx2 inserted (at 509 to 513 um), every other cell locked (legalization displacement 0.8 um in all)
 route                            35 nets routed again, 54,353 kept, 381 had none; violations 280, 162, 161, 0 in four rounds; 58.5 min
 after the route, new extraction  setup +8.0 ps, hold -0.6 ps at SS (``u_engine0`` into ``g_relay[0].u_candidate.data_stage[185]``, the path at +0.1 ps before), no pin over the slew limit
 ================================ ===========================================
@@ -221,7 +221,8 @@ been routed again in the same session. Its first round still took 27
 minutes and read 280 violations (metal spacing 63 on M1 and 100 on M2,
 shorts 24 on M2 and 35 on M4, the rest end-of-line and cut spacing),
 many for 35 nets; where they lay was not listed. Hold moved by 0.7 ps on
-a path whose cells and nets the repair did not change; whether the
-router rewired its nets or the new extraction reads them differently was
-not traced. A last fixes stage of this kind needs a hold margin of its
+a path through neither new buffer (its launch clock at the engine pin
+read 425.1 ps against 424.9 ps before); whether the router rewired
+nets on it or the new extraction reads them differently was not
+traced. A last fixes stage of this kind needs a hold margin of its
 own; it is not yet written.

@@ -197,8 +197,8 @@ Open:
   A trial session on the eighth pass's threshold-swapped top repaired
   its slew pin with two buffers and routed only 35 nets, keeping the
   rest: 0 violations after four rounds (58.5 min), no pin over the slew
-  limit, setup +8.0 ps, but hold -0.6 ps (from +0.1 ps) on a path that
-  the repair did not change (`runs/eighth-pass.rst`); no stage does this yet.
+  limit, setup +8.0 ps, but hold -0.6 ps (from +0.1 ps) on a path through
+  neither new buffer (`runs/eighth-pass.rst`); no stage does this yet.
 - The top's own logic is over the planned cell ceiling.
 - Review findings not mended: synthesis keeps every register (a blanket keep
   in `flow/lib/synth.tcl`); moving the keep into the RTL was measured
@@ -216,12 +216,9 @@ Open:
   `register_mean` (without its placement estimate) and `block_arrival`
   (one corner) from `flow/lib/feed.tcl` instead of mending them there,
   since `feed.tcl` is an input of both levels' tree stage; it chooses to
-  keep wires by the level's name; its DRT-1231 fallback (a kept net's
-  wires taken off when the router finds a pin without access) has run
-  in the sixth pass's kept-wire ECO twice and in the seventh pass's trial
-  once, each time followed by a route from the first round in the same
-  session, and neither converged. No stage sizes for slew after the last
-  route. The engine's flow reads the hold of its `scan_in[0]` path 4.4 ps better than sign-off;
+  keep wires by the level's name; its DRT-1231 fallback routes again in
+  the same session, which preceded both stuck routes ("Routes that keep
+  wires", above). No stage sizes for slew after the last route. The engine's flow reads the hold of its `scan_in[0]` path 4.4 ps better than sign-off;
   not traced.
 - The engine's views hold no derate (`write_timing_model` writes the
   same arcs with and without the engine's derates), so the top's 5%
