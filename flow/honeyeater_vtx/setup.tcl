@@ -28,6 +28,12 @@ set cts_cluster_size 16
 set cts_cluster_diameter 40
 set balance_rounds 0
 
+# Let the tree builder cluster unevenly. On the placed top of the sixth
+# pass's clean clone, with the relays on the engines' feed, this narrowed
+# the register tree's spread at the tree stage from 236.2 ps to 129.5 ps
+# at SS and from 192.1 ps to 101.3 ps at FF, on placement estimates.
+set cts_unbalance_ratio 0.9
+
 # Registers further than this many microns from their legal leaf buffer
 # move to a nearer leaf of their branch or to a copy of their leaf
 set leaf_reach 25.0
@@ -45,6 +51,26 @@ set feed_spacing 120.0
 set feed_clearance 4.0
 set feed_pad_cell $balance_buffer
 set feed_pad_step $balance_step
+
+# Relay clocks. The registers whose data meets an engine pin come off
+# the register tree and hang on the feed of the nearest engine, so that
+# the check across the engine pins gets the feed as common path. Each
+# engine's relay branch is delayed until the relays arrive as late as
+# the engine's port registers, 336.8 ps after its clock pin at SS in
+# flat timing of the sixth pass's routed clean clone, against 356.9 ps
+# for the view's mean register.
+set relay_latency 336.8
+set relay_branch_cell BUFx12_ASAP7_75t_$primary_suffix
+set relay_leaf_cell BUFx8_ASAP7_75t_$primary_suffix
+set relay_branch_span 42.0
+set relay_leaf_reach 15.0
+set relay_leaf_size 16
+
+# Hang the register tree on the feed where the feed passes its root,
+# instead of on a wire of its own from the clock port, so that the
+# register tree, the relays and the engines share the feed's first
+# buffers
+set feed_tap_registers 1
 
 # Hold margin of repair, in ps
 set hold_margin 10

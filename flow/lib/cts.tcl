@@ -25,11 +25,30 @@ if {[info exists block_clock_feed] && $block_clock_feed} {
   puts "cts: took [llength $block_clocks] block clock pins off the tree"
 }
 
+# Take the relays, the registers whose data meets a block pin, off as
+# well. They hang on the blocks' feed below, so that a path across a
+# block pin shares the feed down to the block and gets its common-path
+# credit. On the register tree they split from the block at the clock
+# port, and the boundary skew read 178 to 275 ps at SS on the eighth
+# pass's routed top.
+set relay_clocks {}
+if {[info exists relay_latency] && [llength $block_clocks]} {
+  set relay_clocks [block_relays]
+  foreach iterm $relay_clocks {
+    $iterm disconnect
+  }
+  puts "cts: took [llength $relay_clocks] relay clock pins off the tree"
+}
+
 # Build the tree. Small leaf clusters keep the slew at the clock pins low
 # and leave fanout spare for flops added by a later change.
+set cts_options {}
+if {[info exists cts_unbalance_ratio]} {
+  lappend cts_options -clustering_unbalance_ratio $cts_unbalance_ratio
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets {*}$cts_options
 
 # Return the leaf nets below a clock net: nets that drive a flop.
 # The tree's dummy loads have no output net.
@@ -143,6 +162,9 @@ if {[llength $block_clocks]} {
   set centre [list [feed_centre $iterms] $feed_y]
   feed_branch [feed_wire $net $start $centre] $centre $iterms
   puts "cts: fed [llength $iterms] block clock pins through $feed_buffers buffers"
+  if {[info exists feed_tap_registers] && $feed_tap_registers} {
+    lassign [share_feed_trunk $tree_loads] tree_loads feed_load
+  }
 
   set clock ""
   foreach candidate [all_clocks] {
@@ -160,6 +182,15 @@ set leaf_copies 0
 if {[info exists leaf_reach]} {
   detailed_placement
   pull_far_registers $leaf_reach [expr {$cts_cluster_size + 4}]
+}
+
+# Hang the relays on their blocks' feed, after the leaf moves above,
+# which would otherwise trade registers between the relay leaves and the
+# register tree's, and delay each block's relay branch to the latency of
+# the block's port registers
+if {[llength $relay_clocks]} {
+  set relay_roots [feed_relays $relay_clocks $relay_branch_span $relay_leaf_reach $relay_leaf_size]
+  match_relay_latency $relay_roots $relay_latency
 }
 
 # Order the chains again along the leaf nets, so that shift hops need

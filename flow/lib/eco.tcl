@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/eco_procs.tcl
+source flow/lib/feed.tcl
 load_routed_stage detail_route
 apply_dont_use
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -283,10 +284,9 @@ annotate_changed_nets
 
 # Bring the registers back to the hardened blocks' clock pins plus the
 # blocks' own latency, which the routed blocks' views can have moved
-# since the tree was built. The feed's first buffer and the registers'
-# tree hang on the clock port's net.
+# since the tree was built, with the delay buffers below the feed's tap
+# for the registers' tree where it has one.
 if {[info exists block_clock_feed] && $block_clock_feed} {
-  source flow/lib/feed.tcl
   # The tree stage's register_mean estimates every net from placement
   # before it measures. Here that replaced the routed extraction of the
   # whole top for the match and the repair after it: the fourth pass's
@@ -320,13 +320,7 @@ if {[info exists block_clock_feed] && $block_clock_feed} {
   }
   set clock_name [lindex $block_clock_pins 0]
   set port_net [[$block findBTerm $clock_name] getNet]
-  set feed_load [[$block findInst feed_clkbuf_1] findITerm A]
-  set tree_loads {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal] && $iterm ne $feed_load} {
-      lappend tree_loads $iterm
-    }
-  }
+  lassign [feed_match_loads $port_net] tree_loads feed_load
   set block_pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $hard_blocks} {
@@ -376,8 +370,10 @@ proc on_port_path {inst} {
 
 # Clock each register that still misses setup later, by a short chain of
 # buffers at its clock pin, where the paths that it launches have room
-# for the delay. Port registers and macros keep their arrival.
+# for the delay. Port registers, the relays on the blocks' feed and
+# macros keep their arrival.
 proc delay_late_registers {buffer step margin most} {
+  set relays [fed_registers]
   set ends {}
   foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
     set pin [$end pin]
@@ -389,7 +385,7 @@ proc delay_late_registers {buffer step margin most} {
   foreach entry $ends {
     lassign $entry inst slack
     set db_inst [sta::sta_to_db_inst $inst]
-    if {![string match *DF* [[$db_inst getMaster] getName]] || [on_port_path $inst]} {
+    if {![string match *DF* [[$db_inst getMaster] getName]] || [dict exists $relays [$db_inst getName]] || [on_port_path $inst]} {
       continue
     }
     set room 1e9

@@ -118,9 +118,9 @@ proc group_within_reach {iterms reach} {
   return [lmap group $groups {lmap member $group {lindex $member 2}}]
 }
 
-# Move clock pins from a leaf buffer onto a new copy of it, fed from the
-# leaf's own input net and placed at the pins' centre, and return the copy
-proc copy_leaf_buffer {driver iterms name} {
+# Place a clock buffer of a master at the centre of some pins, fed from
+# a net, and drive a new net from it. Returns the buffer.
+proc centred_clock_buffer {master input iterms name} {
   set block [ord::get_db_block]
   set sum_x 0
   set sum_y 0
@@ -129,17 +129,25 @@ proc copy_leaf_buffer {driver iterms name} {
     incr sum_x $x
     incr sum_y $y
   }
-  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Move clock pins from a leaf buffer onto a new copy of it, fed from the
+# leaf's own input net and placed at the pins' centre, and return the copy
+proc copy_leaf_buffer {driver iterms name} {
+  set buffer [centred_clock_buffer [$driver getMaster] [[$driver findITerm A] getNet] $iterms $name]
+  set net [[$buffer findITerm Y] getNet]
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $net
   }
-  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-  $buffer setPlacementStatus PLACED
   return $buffer
 }
 
