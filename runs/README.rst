@@ -66,6 +66,7 @@ Run                     Commit  Level           Stage     WNS (ps)  TNS (ps) Hol
 :doc:`eighth-pass`      f51102f top             sign-off  +7.9      0        +0.1    0        0       -
 :doc:`ninth-pass`       53a7782 top             routed    +6.0      0        +2.1    0        0       -
 :doc:`ninth-pass`       53a7782 top             sign-off  +6.0      0        +6.1    0        0       -
+:doc:`shared-trunk`     6d72d02 top             glob. rt. -91.5     -6,415   -12.9   0        not run -
 ======================= ======= =============== ========= ========= ======== ======= ======== ======= ===============
 
 Sign-off rows are the sign-off command's figures on the routed layout,
@@ -105,6 +106,8 @@ last fixes stage's own reading after its route (hold with the engines'
 arcs derated to 0.90), and its sign-off row is the sign-off run with the
 slew row taken out of the pending list (hold on the views, worst of SS,
 TT and FF).
+The shared-trunk row is a scratch run of the tree stage to global route
+on the sixth pass's placed top, with the engine views of commit d805997.
 
 The engine row of commit a999a44
 was placed with a working copy of ``flow/vtx_engine/floorplan.tcl`` that

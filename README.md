@@ -34,8 +34,10 @@ skew across the engine pins (up to 272.8 ps at SS against 109.6 ps).
 What each level misses stands in `signoff/pending`.
 
 Commits after that run change what the next layout of the top will read,
-and no run has used them yet: d805997 writes the engine's views without
-any driving cell, and 53ead8b streams GDS without timestamps.
+and no routed layout has used them yet: d805997 writes the engine's views
+without any driving cell, 53ead8b streams GDS without timestamps, and
+6d72d02 rebuilds the top's clock tree on one trunk for the skew across
+the engine pins (`runs/shared-trunk.rst`, global route only).
 
 ## RTL freeze
 
@@ -167,17 +169,18 @@ Open:
   to the engines counts the view's mean latency (356.9 ps) where the
   engines' port registers sit at about 315.5 ps, and the mean of every
   top register. On placement estimates, even a relay tree with no spread
-  reads about 126 ps. A trial on the branch `trial/relay-feed` (commits
-  182fb61 to 4203182, not merged) hangs the 1,249 relays on each
-  engine's feed and builds the top's tree with a clustering unbalance
-  ratio of 0.9: at global route its skew was predicted from measured
-  arrivals (not read by the check) at 55.8 to 103.3 ps into the
-  engines at SS and 32.2 to 65.9 ps at FF, but the tree repair needed 11,599 hold
-  buffers against 8,130 and setup at global route fell to -185.8 ps
-  (TNS -20,103 ps) against -61.4 ps. That trial changes scripts that the
-  engine's stages read too, so landing it rebuilds the engine from its
-  tree stage unless that stage comes out the same; its ECO-stage part
-  has not run.
+  reads about 126 ps. Commit 6d72d02 hangs the 1,249 relays on each
+  engine's feed and the register tree on a tap of that feed, so that
+  all three share the feed's first buffers (`runs/shared-trunk.rst`).
+  In a scratch run to global route its skew was predicted from measured
+  arrivals (not read by the check) at 53.4 to 110.8 ps into the engines
+  at SS (14 of 1,249 paths over the limit, by at most 1.2 ps) and 30.3
+  to 72.9 ps at FF, with setup at -91.5 ps (TNS -6,415 ps) and 4,925
+  hold buffers, against -61.4 ps (TNS -6,329 ps) and 8,130 buffers for
+  the ninth pass's tree. No routed layout of it has been signed off.
+  Its scripts are read by the engine's tree and ECO stages too, which
+  take none of its branches; those stages have not yet been rebuilt
+  from them to show the same databases.
 - The setup of the top rests on the threshold swaps: after the last
   hold repair's route the worst setup path read -62.8 ps, and the swaps
   moved 199 cells to the fastest flavour (+8.2 ps); the fixes stage
