@@ -67,6 +67,8 @@ Run                     Commit  Level           Stage     WNS (ps)  TNS (ps) Hol
 :doc:`ninth-pass`       53a7782 top             routed    +6.0      0        +2.1    0        0       -
 :doc:`ninth-pass`       53a7782 top             sign-off  +6.0      0        +6.1    0        0       -
 :doc:`shared-trunk`     6d72d02 top             glob. rt. -91.5     -6,415   -12.9   0        not run -
+:doc:`tenth-pass`       6d72d02 top             det. rt.  -33.6     -1,564   -52.1   0        0       -
+:doc:`tenth-pass`       6d72d02 top             routed    -28.6     -3,015   -20.3   0        0       -
 ======================= ======= =============== ========= ========= ======== ======= ======== ======= ===============
 
 Sign-off rows are the sign-off command's figures on the routed layout,
@@ -108,6 +110,10 @@ slew row taken out of the pending list (hold on the views, worst of SS,
 TT and FF).
 The shared-trunk row is a scratch run of the tree stage to global route
 on the sixth pass's placed top, with the engine views of commit d805997.
+The tenth-pass rows are a clean clone of that commit on the engine of the
+sixth pass with those views; its global route repeated the shared-trunk
+row exactly, and its routed row is the ECO stage's own reading after its
+route of every signal net.
 
 The engine row of commit a999a44
 was placed with a working copy of ``flow/vtx_engine/floorplan.tcl`` that

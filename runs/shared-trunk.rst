@@ -86,9 +86,7 @@ were both about twice those of the commit.
 Not checked
 -----------
 
-No routed layout of this tree has been signed off. A full pass of commit
-6d72d02 on the engine of the ninth pass (its views written again by
-commit d805997) was started from the top's floorplan. The engine's tree
-and ECO stages read the changed scripts but take none of the new
-branches; their databases were not yet rebuilt from those scripts to
-show that they come out the same.
+No routed layout of this tree has been signed off. The tenth pass lays
+it out in full; its record gives the routed figures so far, and shows
+the engine's tree and ECO stages giving the same databases on these
+scripts.

@@ -37,7 +37,15 @@ Commits after that run change what the next layout of the top will read,
 and no routed layout has used them yet: d805997 writes the engine's views
 without any driving cell, 53ead8b streams GDS without timestamps, and
 6d72d02 rebuilds the top's clock tree on one trunk for the skew across
-the engine pins (`runs/shared-trunk.rst`, global route only).
+the engine pins (`runs/shared-trunk.rst`). The tenth pass
+(`runs/tenth-pass.rst`) lays the top out again on all three, on the
+sixth pass's engine, which read SIGNOFF PASS again on its GDS of commit
+53ead8b's stream; the engine's tree and ECO stages, run again on commit
+6d72d02's scripts, gave the same databases byte for byte. The top has
+been routed and taken through its ECO stage (setup -28.6 ps, hold
+-20.3 ps on its extraction, 0 router violations). Its later stages and
+its sign-off have not finished, so the figures below are still the
+ninth pass's.
 
 ## RTL freeze
 
@@ -177,10 +185,14 @@ Open:
   at SS (14 of 1,249 paths over the limit, by at most 1.2 ps) and 30.3
   to 72.9 ps at FF, with setup at -91.5 ps (TNS -6,415 ps) and 4,925
   hold buffers, against -61.4 ps (TNS -6,329 ps) and 8,130 buffers for
-  the ninth pass's tree. No routed layout of it has been signed off.
+  the ninth pass's tree. On the tenth pass's detailed route the same
+  prediction read 57.9 to 103.4 ps into the engines and 46.6 to 93.1 ps
+  out of them at SS, and at most 66.5 ps and 86.6 ps at FF, with no
+  relay path over the limit. No routed layout of it has been signed
+  off, and the clock check has not read it.
   Its scripts are read by the engine's tree and ECO stages too, which
-  take none of its branches; those stages have not yet been rebuilt
-  from them to show the same databases.
+  take none of its branches; both stages, run again from them, gave
+  the same databases (tenth pass).
 - The setup of the top rests on the threshold swaps: after the last
   hold repair's route the worst setup path read -62.8 ps, and the swaps
   moved 199 cells to the fastest flavour (+8.2 ps); the fixes stage
