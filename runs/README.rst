@@ -69,6 +69,7 @@ Run                     Commit  Level           Stage     WNS (ps)  TNS (ps) Hol
 :doc:`shared-trunk`     6d72d02 top             glob. rt. -91.5     -6,415   -12.9   0        not run -
 :doc:`tenth-pass`       6d72d02 top             det. rt.  -33.6     -1,564   -52.1   0        0       -
 :doc:`tenth-pass`       6d72d02 top             routed    -28.6     -3,015   -20.3   0        0       -
+:doc:`tenth-pass`       6d72d02 top             routed    -32.7     -3,943   +2.4    0        0       -
 ======================= ======= =============== ========= ========= ======== ======= ======== ======= ===============
 
 Sign-off rows are the sign-off command's figures on the routed layout,
@@ -112,8 +113,8 @@ The shared-trunk row is a scratch run of the tree stage to global route
 on the sixth pass's placed top, with the engine views of commit d805997.
 The tenth-pass rows are a clean clone of that commit on the engine of the
 sixth pass with those views; its global route repeated the shared-trunk
-row exactly, and its routed row is the ECO stage's own reading after its
-route of every signal net.
+row exactly, and its routed rows are the ECO stage's and then the last
+hold repair's own readings after each one's route of every signal net.
 
 The engine row of commit a999a44
 was placed with a working copy of ``flow/vtx_engine/floorplan.tcl`` that

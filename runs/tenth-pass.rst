@@ -85,7 +85,29 @@ Stage                     Time (s)  WNS (ps)   TNS (ps)   Hold (ps) Cells
 ECO, at its start         -         -33.0      -723.4     -52.1     51,610
 ECO, after repair         -         +10.0      0          +10.0     54,034
 ECO, after its route      5,866     -28.6      -3,014.7   -20.3     54,034
+last hold repair, start   -         -28.6      -2,564.4   -20.3     54,034
+last hold repair, repair  -         -28.6      -2,564.4   +10.0     54,616
+last hold repair, route   5,411     -32.7      -3,942.6   +2.4      54,616
+threshold swaps           281       +5.7       0          +5.3      54,616
 ========================= ========= ========== ========== ========= ========
+
+The last hold repair found one pin over the slew limit on the ECO's
+wires (2 buffers in 3 nets) and 508 hold endpoints (580 hold buffers),
+and routed every signal net again with 0 violations in five rounds
+(14,575, 1,499, 880, 12, 0). The threshold swaps moved 339 cells to the
+fastest flavour and one cell a flavour slower for hold (SLVT 10.4% of
+cells). The last fixes stage, timing the engines' arcs at an early
+derate of 0.90, started at +5.7 ps of setup, -0.6 ps of hold and no pin
+over the slew limit, and was repairing when this record was written.
+
+Not run yet
+-----------
+
+The last fixes stage, final, stream and the top's views, the top's
+sign-off and the project's own checks on this layout (flat timing, the
+clock check across the engine pins, the IR sum and scan shift) have not
+run. The pass's databases are kept outside the repository, and ``make
+top`` in its clone continues from the last fixes stage.
 
 Skew across the engine pins
 ---------------------------

@@ -42,10 +42,11 @@ the engine pins (`runs/shared-trunk.rst`). The tenth pass
 sixth pass's engine, which read SIGNOFF PASS again on its GDS of commit
 53ead8b's stream; the engine's tree and ECO stages, run again on commit
 6d72d02's scripts, gave the same databases byte for byte. The top has
-been routed and taken through its ECO stage (setup -28.6 ps, hold
--20.3 ps on its extraction, 0 router violations). Its later stages and
-its sign-off have not finished, so the figures below are still the
-ninth pass's.
+been routed and taken through its ECO stage, its last hold repair
+(setup -32.7 ps, hold +2.4 ps on its extraction, 0 router violations)
+and its threshold swaps (setup +5.7 ps, hold +5.3 ps). Its last fixes
+stage, final stage and sign-off have not finished, so the figures below
+are still the ninth pass's.
 
 ## RTL freeze
 
