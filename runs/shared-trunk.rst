@@ -36,6 +36,12 @@ Run
 
 Scratch run of the tree stage, its repair and global route at 4 threads,
 on the sixth pass's placed top with the engine views of commit d805997.
+Its working copy differed from commit 6d72d02 in two ways: the tree
+repair allowed hold buffers up to 30% of the cells instead of 20% (the
+repair used 4,925, under either cap), and the relays' buffers were
+placed by a procedure of their own, which the commit then merged with
+the copied leaf buffer's. The tenth pass, on the commit's own files,
+read the same figures at every stage to global route.
 The register tree was tapped from ``feed_clkbuf_4_net`` at (375.7,
 115.4) um, and three buffers of the tree builder's wire came out. The
 registers' natural latency was 674.4 ps at SS against 617.6 ps in the

@@ -10,7 +10,8 @@ on those views.
 The engine
 ----------
 
-A clean clone of commit bc5e6f3 took the sixth pass's engine build. Its
+A clean clone of commit bc5e6f3 took the ninth pass's build, whose
+engine is the sixth pass's. Its
 ``make engine THREADS=8`` ran the stream and the three views again and
 nothing else. ``signoff run signoff/vtx_engine.toml -j 6 --record`` on
 that GDS (15:45 to 16:11 UTC, 1,554 s): **SIGNOFF PASS vtx_engine**, 29
@@ -43,9 +44,11 @@ A clean clone of commit 6d72d02 took that build and ran ``make top
 THREADS=10``, with the engine's views and GDS named old (``-o``) while
 the engine's stages above were checked in the other clone. The top's
 synthesis, floorplan, grid and placement ran again (its setup file had
-changed) and gave the same placed database as the scratch run of the
-shared-trunk record, whose tree, repair and global route readings this
-pass repeats exactly.
+changed) and gave a placed database equal byte for byte to the sixth
+pass's (sha256). Its tree, repair and global route readings equal those
+of the scratch run in the shared-trunk record, whose working copy
+differed from commit 6d72d02 as that record says; the global route
+databases differ.
 
 ========================= ========= ========== ========== ========= ========
 Stage                     Time (s)  WNS (ps)   TNS (ps)   Hold (ps) Cells

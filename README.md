@@ -34,7 +34,7 @@ skew across the engine pins (up to 272.8 ps at SS against 109.6 ps).
 What each level misses stands in `signoff/pending`.
 
 Commits after that run change what the next layout of the top will read,
-and no routed layout has used them yet: d805997 writes the engine's views
+and no signed-off layout has used them yet: d805997 writes the engine's views
 without any driving cell, 53ead8b streams GDS without timestamps, and
 6d72d02 rebuilds the top's clock tree on one trunk for the skew across
 the engine pins (`runs/shared-trunk.rst`). The tenth pass
