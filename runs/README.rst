@@ -111,8 +111,8 @@ slew row taken out of the pending list (hold on the views, worst of SS,
 TT and FF).
 The shared-trunk row is a scratch run of the tree stage to global route
 on the sixth pass's placed top, with the engine views of commit d805997.
-The tenth-pass rows are a clean clone of that commit on the engine of the
-sixth pass with those views; its global route repeated the shared-trunk
+The tenth-pass rows are a clean clone of commit 6d72d02 on the engine of
+the sixth pass with the views of commit d805997; its global route repeated the shared-trunk
 row exactly, and its routed rows are the ECO stage's and then the last
 hold repair's own readings after each one's route of every signal net.
 

@@ -103,15 +103,6 @@ cells). The last fixes stage, timing the engines' arcs at an early
 derate of 0.90, started at +5.7 ps of setup, -0.6 ps of hold and no pin
 over the slew limit, and was repairing when this record was written.
 
-Not run yet
------------
-
-The last fixes stage, final, stream and the top's views, the top's
-sign-off and the project's own checks on this layout (flat timing, the
-clock check across the engine pins, the IR sum and scan shift) have not
-run. The pass's databases are kept outside the repository, and ``make
-top`` in its clone continues from the last fixes stage.
-
 Skew across the engine pins
 ---------------------------
 
@@ -133,3 +124,45 @@ common-path credit at a relay    34.9 to 57.8 ps        24.9 to 42.1 ps
 
 The ninth pass's routed top read 178.0 to 272.8 ps into the engines at
 SS in the clock check, and its register tree spread 243.7 ps.
+
+Report lines
+------------
+
+.. image:: images/honeyeater_vtx_vt_swap_tenth.png
+
+The top after its threshold swaps (``flow/lib/image.tcl`` with STAGE
+set to vt_swap, on the pass's database): engines as their abstracts on
+the south edge, the spine and the top's logic along the north.
+
+
+From the tree stage, the ECO stage and the threshold swaps of the top::
+
+  feed: registers' tree tapped from feed_clkbuf_4_net at 375.7, 115.4 um, 3 buffers of the tree's own wire taken out
+  feed: registers at 674.4 ps, block clock pins at 414.8 to 416.7 ps, 356.9 ps inside, gap +98.2 ps
+  feed: registers at 774.5 ps, block clock pins at 412.8 to 414.6 ps, 356.9 ps inside, gap -3.9 ps
+  feed: registers at 768.9 ps, block clock pins at 447.4 to 465.5 ps, 356.9 ps inside, gap +45.8 ps
+  feed: registers at 817.4 ps, block clock pins at 447.4 to 465.5 ps, 356.9 ps inside, gap -2.6 ps
+  eco: WNS -28.6 ps, TNS -3014.7 ps, hold WNS -20.3 ps, 54034 cells, utilization 0.636
+  eco_hold: WNS -32.7 ps, TNS -3942.6 ps, hold WNS 2.4 ps, 54616 cells, utilization 0.637
+  vt_swap: round 0 kept 339 of 339 swaps, setup 5.7 ps, hold 2.4 ps
+  vt_swap: WNS 5.7 ps, TNS 0.0 ps, hold WNS 5.3 ps, 54616 cells, utilization 0.637
+  eco_fix_start: WNS 5.7 ps, TNS 0.0 ps, hold WNS -0.6 ps, 54616 cells, utilization 0.637
+
+Worst setup endpoints after the ECO stage's route (SS, required and
+arrival in ps)::
+
+  u_collector.g_rank[0].u_rank.key[12][2]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1789.90 1818.55  -28.65 (VIOLATED)
+  u_collector.g_rank[0].u_rank.key[12][4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1789.92 1818.51  -28.59 (VIOLATED)
+  g_link[1].u_link_rx.main_data[10]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1772.03 1799.00  -26.96 (VIOLATED)
+
+Global route congestion: 0 overflow on every layer, M2 at 18.06% and M4
+at 15.34% of their resources, the others under 9%.
+
+Not run yet
+-----------
+
+The last fixes stage, final, stream and the top's views, the top's
+sign-off and the project's own checks on this layout (flat timing, the
+clock check across the engine pins, the IR sum and scan shift) have not
+run. The pass's databases are kept outside the repository, and ``make
+top`` in its clone continues from the last fixes stage.
