@@ -92,7 +92,7 @@ SOURCED_cts := flow/lib/scan.tcl flow/lib/balance.tcl flow/lib/feed.tcl flow/lib
 SOURCED_eco := flow/lib/feed.tcl flow/lib/leaves.tcl flow/lib/eco_procs.tcl
 SOURCED_eco_hold := flow/lib/eco_procs.tcl
 SOURCED_vt_swap := flow/lib/eco_procs.tcl
-SOURCED_eco_fix := flow/lib/eco_procs.tcl
+SOURCED_eco_fix := flow/lib/eco_procs.tcl flow/lib/eco_route.tcl
 define stage
 build/$(1)/$(3).stamp: build/$(1)/$(4).odb FORCE
 	@$$(STAMP) $$@ $$< $$(LIB_TCL) $(2) flow/$(1)/setup.tcl flow/lib/$(3).tcl $$(SOURCED_$(3)) $$(VIEWS_$(1))

@@ -34,15 +34,18 @@
 
 source flow/lib/common.tcl
 source flow/lib/eco_procs.tcl
+source flow/lib/eco_route.tcl
 # Loaded as load_routed_stage loads a stage, with the threshold swaps'
 # database on the last hold repair's extraction: the swaps keep every
 # wire and write no extraction of their own, and that stage timed them
 # on the same file. Its procedures and the shared setup stay unchanged,
-# since every stage that sources them is stamped with them.
+# since every stage that sources them is stamped with them. A new
+# session that only routes loads the database that the first one wrote.
 set ::clock_tree_built 1
 set ::loaded_corners {slow fast}
 read_views $::loaded_corners
-read_db [file join $build_dir vt_swap.odb]
+set resume [resume_database]
+read_db [expr {$resume eq "" ? [file join $build_dir vt_swap.odb] : $resume}]
 set_wire_parasitics
 read_stage_spef eco_hold
 read_constraints func
@@ -61,43 +64,49 @@ if {[llength $hard_blocks]} {
   }
   puts "eco_fix: hard blocks' arcs derated by $hard_block_hold_derate on the early side"
 }
-report_stage eco_fix_start
+if {$resume eq ""} {
+  report_stage eco_fix_start
 
-# The same share of the slew limit as the last hold repair leaves to the
-# routes (280 ps against 320 ps), and a hold margin for the new routes of
-# the changed nets and their neighbours (the trial above moved hold by
-# 0.7 ps at SS on a path through neither new buffer)
-set slew_margin 12.5
-set fix_hold_margin 5
-set hold [sta::worst_slack -min]
-set slew_violations [sta::max_slew_violation_count]
-puts [format "eco_fix: hold %.1f ps, %d pins over the slew limit" $hold $slew_violations]
-report_check_types -max_slew -violators
-if {$hold >= 0 && $slew_violations == 0} {
-  file copy -force [file join $build_dir vt_swap.odb] [file join $build_dir eco_fix.odb]
-  file mtime [file join $build_dir eco_fix.odb] [clock seconds]
-  puts "eco_fix: kept the threshold swaps' database"
-  exit
+  # The same share of the slew limit as the last hold repair leaves to the
+  # routes (280 ps against 320 ps), and a hold margin for the new routes of
+  # the changed nets and their neighbours (the trial above moved hold by
+  # 0.7 ps at SS on a path through neither new buffer)
+  set slew_margin 12.5
+  set fix_hold_margin 5
+  set hold [sta::worst_slack -min]
+  set slew_violations [sta::max_slew_violation_count]
+  puts [format "eco_fix: hold %.1f ps, %d pins over the slew limit" $hold $slew_violations]
+  report_check_types -max_slew -violators
+  if {$hold >= 0 && $slew_violations == 0} {
+    file copy -force [file join $build_dir vt_swap.odb] [file join $build_dir eco_fix.odb]
+    file mtime [file join $build_dir eco_fix.odb] [clock seconds]
+    puts "eco_fix: kept the threshold swaps' database"
+    exit
+  }
+
+  note_layout
+  global_route -start_incremental
+  set locked [lock_placed_cells]
+  repair_design -slew_margin $slew_margin
+  repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent 5
+  unlock_cells $locked
+  legalize_changes 1
+  check_placement -verbose
+  global_connect
+  report_stage eco_fix_repair
+  set changed [changed_cells]
+  puts "eco_fix: [llength $changed] cells new, resized or moved"
+
+  # Route the changed nets and the signal nets of the cells beside the
+  # changed ones; every other net keeps its wires
+  take_wires_off changed
+  global_route -end_incremental -congestion_report_file [file join $report_dir eco_fix_congestion.rpt]
+
+  # Route in a new session, so that a route stopped on a pin without an
+  # access point starts again in a session of its own
+  route_in_new_sessions eco_fix [info script]
 }
-
-note_layout
-global_route -start_incremental
-set locked [lock_placed_cells]
-repair_design -slew_margin $slew_margin
-repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent 5
-unlock_cells $locked
-legalize_changes 1
-check_placement -verbose
-global_connect
-report_stage eco_fix_repair
-set changed [changed_cells]
-puts "eco_fix: [llength $changed] cells new, resized or moved"
-
-# Route the changed nets and the signal nets of the cells beside the
-# changed ones; every other net keeps its wires
-take_wires_off changed
-global_route -end_incremental -congestion_report_file [file join $report_dir eco_fix_congestion.rpt]
-route_eco [file join $report_dir eco_fix_drc.rpt] 1
+route_session [file join $report_dir eco_fix_drc.rpt] $resume
 save_stage eco_fix
 
 # Report on the new extraction
