@@ -70,6 +70,8 @@ Run                     Commit  Level           Stage     WNS (ps)  TNS (ps) Hol
 :doc:`tenth-pass`       6d72d02 top             det. rt.  -33.6     -1,564   -52.1   0        0       -
 :doc:`tenth-pass`       6d72d02 top             routed    -28.6     -3,015   -20.3   0        0       -
 :doc:`tenth-pass`       6d72d02 top             routed    -32.7     -3,943   +2.4    0        0       -
+:doc:`tenth-pass`       4bb2f10 top             routed    +5.7      0        +5.2    0        0       -
+:doc:`tenth-pass`       4bb2f10 top             sign-off  +3.2      0        +4.0    0        0       -
 ======================= ======= =============== ========= ========= ======== ======= ======== ======= ===============
 
 Sign-off rows are the sign-off command's figures on the routed layout,
@@ -113,8 +115,13 @@ The shared-trunk row is a scratch run of the tree stage to global route
 on the sixth pass's placed top, with the engine views of commit d805997.
 The tenth-pass rows are a clean clone of commit 6d72d02 on the engine of
 the sixth pass with the views of commit d805997; its global route repeated the shared-trunk
-row exactly, and its routed rows are the ECO stage's and then the last
+row exactly, and its first three routed rows are the ECO stage's and then the last
 hold repair's own readings after each one's route of every signal net.
+Its rows of commit 4bb2f10 are the same clone brought to that commit,
+which changed only the last fixes stage: that stage's own reading after
+its route (hold with the engines' arcs derated to 0.90), and the
+sign-off run (hold on the views, worst of SS, TT and FF), which failed
+on the port skew at SS alone.
 
 The engine row of commit a999a44
 was placed with a working copy of ``flow/vtx_engine/floorplan.tcl`` that

@@ -99,17 +99,137 @@ wires (2 buffers in 3 nets) and 508 hold endpoints (580 hold buffers),
 and routed every signal net again with 0 violations in five rounds
 (14,575, 1,499, 880, 12, 0). The threshold swaps moved 339 cells to the
 fastest flavour and one cell a flavour slower for hold (SLVT 10.4% of
-cells). The last fixes stage, timing the engines' arcs at an early
-derate of 0.90, started at +5.7 ps of setup, -0.6 ps of hold and no pin
-over the slew limit, and was repairing when this record was written.
+cells).
 
-Skew across the engine pins
----------------------------
+The last fixes stage
+--------------------
+
+The last fixes stage times the engines' arcs at an early derate of
+0.90. It started at +5.7 ps of setup, -0.6 ps of hold and no pin over
+the slew limit, inserted 20 hold buffers (hold +5.3 ps), took the wires
+off 208 nets and kept them on 55,232. The first run of the stage (files
+of commit 6d72d02) routed in its own session. Its first round stopped at
+the 90% mark, at 303 violations, with DRT-1231 on a pin that none of the
+changed nets reaches::
+
+  [ERROR DRT-1231] Pin g_relay\[3\].u_cfg.data_stage\[50\]$_DFF_P_/SE does not have access point
+  eco: took the wires off net8816 for g_relay\[3\].u_cfg.data_stage\[50\]$_DFF_P_/SE, which has no access point
+
+The route then started again in the same session, as ``route_eco``
+does, and read 715, 443, 438, 305 and then 303 violations in every
+round up to the 64th (148 metal spacing, 78 shorts, 63 end-of-line
+keep-out, 10 end-of-line spacing and 4 cut spacing, spread along the
+whole spine, many between unchanged clock nets and the rails). It wrote
+its database with those violations after 4,833 s and was stopped during
+its extraction. The sixth pass's ECO stage (1,509 violations) and the
+seventh pass's trial (551) had stalled in the same way, each after a
+second route in the session that had met DRT-1231.
+
+Commit 4bb2f10 routes the stage in new sessions of its script: the
+stage writes its database after the repair and the incremental global
+route, and a new session routes it. A session that meets DRT-1231 takes
+that pin's net's wires off, writes the database back and ends with
+status 3, and the next session routes from there. Run again with
+``make top THREADS=10`` on that commit (every earlier stage's stamp
+unchanged), the repair was the same (20 buffers, the same 208 nets),
+session 1 stopped on the same pin at the same mark, and session 2
+routed with 0 violations in five rounds (412, 140, 135, 2, 0; 49.6
+minutes), 4,809 s for the stage.
+
+========================= ========= ========== ========== ========= ========
+Stage                     Time (s)  WNS (ps)   TNS (ps)   Hold (ps) Cells
+========================= ========= ========== ========== ========= ========
+last fixes, start         -         +5.7       0          -0.6      54,616
+last fixes, repair        -         +5.7       0          +5.3      54,636
+last fixes, route         4,809     +5.7       0          +5.2      54,636
+final                     106       -          -          -         -
+stream                    39        -          -          -         -
+views, SS, TT and FF      327       -          -          -         -
+========================= ========= ========== ========== ========= ========
+
+The hold column of the last fixes stage times the engines' arcs at
+0.90. After its route no pin was over the slew limit; the SLVT share is
+10.4% (5,683 of 54,636 cells).
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/honeyeater_vtx.toml -j 12 --record`` in the clone
+(00:56 to 02:30 UTC, 5,578 s), on the engine's sign-off of this pass:
+
+================================ ===========================================================
+Group                            Result
+================================ ===========================================================
+slack                            setup +3.2 ps at SS (``trk0_tvalid`` into ``g_link[0].u_link_rx.main_data[2]``); hold +14.2 ps at SS, +15.1 ps at TT, +4.0 ps at FF, both modes (pass)
+electrical                       0 pins over the slew limit, worst 0.283 ns at SS (pass)
+clocks                           port skew 55.6 ps at SS against 51.98 ps, 38 of 602 port registers over (**fail**); 43.9 ps at TT, 38.5 ps at FF, clock-pin slew 34.2 ps at TT against 60 ps (pass)
+ir                               VDD 0.578%, VSS 0.558% against 1.0% (pass)
+drc, lvs, routing                0 violations, 0 shorts, 0 opens (pass)
+power                            231.2 mW on the workload at TT
+every other group                pass, or not applicable (frozen, antenna, rebuilt, faults, record)
+================================ ===========================================================
+
+The run ends::
+
+  FAIL  clocks       15 of 16 items passed, 5143 s
+          fail port_skew/func/SS/clk: 0.055625 ns (at most 0.05198), g_link[0].u_link_rx.main_data[58]$_DFFE_PP_/CLK at 0.8485, mean 0.7929; 38 of 602 port registers over
+  SIGNOFF FAIL honeyeater_vtx (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The ninth pass's tree read 26.1 ps on the same item. A flat session of
+``sta`` on the sign-off's netlists and SS extraction (a diagnostic run
+for this record, not one of the project's checks) read the port
+registers' clock arrivals by group: ``vtx_tdata`` at the east end
+(x = 757 to 767 um) 814.1 to 817.2 ps, link 3's input registers
+(x = 119 to 152 um) 807.1 to 885.7 ps, link 0's (x = 15 to 38 um) 894.9
+to 905.4 ps. The register tree enters at the feed's tap (x = 375.7 um),
+and the tree builder balances every register of the top together, so
+nothing holds the port registers to one another. The item stands in
+the pending list. A fix belongs to the tree or to the ECO stage's clock
+delays (pad the early port registers toward the mean), and needs a new
+layout from the tree stage or the ECO stage.
+
+Own checks
+----------
+
+``make own-checks`` on the same clone (02:34 to 02:58 UTC, 1,454 s, exit 0 with the cell ceiling pending):
+
+================================ ===========================================================
+Check                            Result
+================================ ===========================================================
+flat timing, func, SS            setup +0.2 ps (in an engine; the top's endpoints +3.2 ps, as sign-off), hold +12.7 ps (top) and +13.4 ps across the engine pins (pass)
+flat timing, func, FF            setup +198.2 ps, hold +4.0 ps, +6.9 ps across the engine pins (pass)
+flat timing, shift, SS and FF    hold +12.7 ps and +4.0 ps (pass)
+clock check, SS                  into the engines 52.9 to 107.1 ps, out of them 46.7 to 91.9 ps, limit 109.6 ps (pass)
+clock check, FF                  into the engines 30.4 to 69.6 ps, out of them 43.9 to 86.0 ps (pass)
+IR sum                           worst VDD 0.916% at ``u_engine2`` (engine 0.817% and top 0.099%) against 2.5% (pass)
+floorplans                       pass; the top at 63.7% utilization, 5.00:1
+size targets                     SLVT 10.4% of the top's 54,636 cells; the top's 36,854 logic cells after synthesis against 32,000 (fail, pending)
+================================ ===========================================================
+
+``make scan-shift SCAN_LEVELS=honeyeater_vtx`` on the final netlist, at
+the same time as the sign-off: 20 chains of 91 to 2,962 flops shifted
+(Verilator), PASS, 1,666 s.
+
+The clock check read::
+
+  check_clocks: top clk registers 8878: insertion 785.5 to 914.0 ps, mean 844.3 ps, spread 128.5 ps
+  check_clocks: into paths u_engine1 SS: 185, skew 72.6 to 107.1 ps, limit 109.6 ps
+  check_clocks:   worst from engine_trk_data[286]$_DFF_P_/QN to u_engine1/track_data[10]$_DFF_P_/D
+  check_clocks: out of paths u_engine0 SS: 152, skew 52.9 to 91.9 ps, limit 109.6 ps
+  check_clocks: PASS
+
+The prediction on the detailed route's extraction (below) had read 57.9
+to 103.4 ps into the engines at SS; the routed and repaired layout read
+52.9 to 107.1 ps. The clock-boundary rows are gone from the pending
+list.
+
+Skew predicted on the detailed route
+------------------------------------
 
 Predicted from the measured arrivals on the detailed route's extraction
 and the common-path credit at each relay, with the engines' port
-registers at the flat offsets of the ninth pass's record (not read by
-the clock check, which needs the signed-off layout):
+registers at the flat offsets of the ninth pass's record, before the
+ECO stages (the clock check's reading of the final layout is above):
 
 ================================ ====================== ======================
 Reading (detailed route)         SS                     FF
@@ -127,6 +247,11 @@ SS in the clock check, and its register tree spread 243.7 ps.
 
 Report lines
 ------------
+
+.. image:: images/honeyeater_vtx_final_tenth.png
+
+The top as sign-off read it (``flow/lib/image.tcl`` with STAGE set to
+final, on the pass's database).
 
 .. image:: images/honeyeater_vtx_vt_swap_tenth.png
 
@@ -158,11 +283,14 @@ arrival in ps)::
 Global route congestion: 0 overflow on every layer, M2 at 18.06% and M4
 at 15.34% of their resources, the others under 9%.
 
-Not run yet
------------
+Not run
+-------
 
-The last fixes stage, final, stream and the top's views, the top's
-sign-off and the project's own checks on this layout (flat timing, the
-clock check across the engine pins, the IR sum and scan shift) have not
-run. The pass's databases are kept outside the repository, and ``make
-top`` in its clone continues from the last fixes stage.
+A clean ``make signoff`` of commit 4bb2f10 has not run: this pass's
+engine is the sixth pass's, its tree and ECO stages run again on the
+scripts of commit 6d72d02, and the top's stages before the last fixes
+stage ran on commit 6d72d02 (the same stamps on 4bb2f10). The
+four-state simulation was not run again (the RTL is unchanged since
+commit ae9aa4c). The 0.90 derate of the last fixes stage was not
+compared with flat timing endpoint by endpoint. The pass's databases
+are kept outside the repository.

@@ -17,36 +17,22 @@ south edge, with every port on the north edge.
 
 **Status: not signed off.** The RTL is frozen. Both levels have every
 stage from synthesis to GDS, built by the committed flow in one clean
-clone (`runs/sixth-pass.rst` to `runs/ninth-pass.rst`). The engine is
+clone (`runs/sixth-pass.rst` to `runs/tenth-pass.rst`). The engine is
 signed off (SIGNOFF PASS, clean clone of commit 533dcad, sixth pass;
-judged again on its GDS streamed anew in the ninth pass). The top, taken
-from its threshold swaps through the last fixes stage of commit 53a7782
-(ninth pass), passes every sign-off check that the command makes: setup
-+6.0 ps at SS, hold +21.9 ps at SS, +13.6 ps at TT and +6.1 ps at FF in
-both modes, no pin over the slew limit (worst 0.2785 ns), IR drop 0.63%
-against its 1.0% share, DRC, LVS and routing clean, and sign-off reads
-SIGNOFF PASS honeyeater_vtx (29 groups; commit 8d2ab57's pending list).
-Flat timing of the whole design now meets setup and hold (hold +12.5 ps
-at SS and +3.3 ps at FF). The design is still not signed off, because
-two of the project's own checks miss at the top: its cell count after
-synthesis (36,854 against the planned ceiling of 32,000) and the clock
-skew across the engine pins (up to 272.8 ps at SS against 109.6 ps).
-What each level misses stands in `signoff/pending`.
-
-Commits after that run change what the next layout of the top will read,
-and no signed-off layout has used them yet: d805997 writes the engine's views
-without any driving cell, 53ead8b streams GDS without timestamps, and
-6d72d02 rebuilds the top's clock tree on one trunk for the skew across
-the engine pins (`runs/shared-trunk.rst`). The tenth pass
-(`runs/tenth-pass.rst`) lays the top out again on all three, on the
-sixth pass's engine, which read SIGNOFF PASS again on its GDS of commit
-53ead8b's stream; the engine's tree and ECO stages, run again on commit
-6d72d02's scripts, gave the same databases byte for byte. The top has
-been routed and taken through its ECO stage, its last hold repair
-(setup -32.7 ps, hold +2.4 ps on its extraction, 0 router violations)
-and its threshold swaps (setup +5.7 ps, hold +5.3 ps). Its last fixes
-stage, final stage and sign-off have not finished, so the figures below
-are still the ninth pass's.
+judged again on its GDS streamed anew in the tenth pass). The top of the
+tenth pass (clean clone of commit 6d72d02, its last fixes stage run on
+commit 4bb2f10) passes every sign-off check but one: setup +3.2 ps at
+SS, hold +14.2 ps at SS, +15.1 ps at TT and +4.0 ps at FF in both
+modes, IR drop 0.58% against its 1.0% share, DRC, LVS and routing clean.
+Sign-off reads SIGNOFF FAIL honeyeater_vtx on the clocks group alone:
+the top's port registers spread 55.6 ps from their mean at SS against
+51.98 ps (38 of 602 over), where the ninth pass's tree read 26.1 ps.
+That item now stands in `signoff/pending`. The project's own checks on
+the same layout pass, the clock skew across the engine pins included
+(52.9 to 107.1 ps into the engines at SS against 109.6 ps, where the
+ninth pass read up to 272.8 ps), except the top's cell count after
+synthesis (36,854 against the planned ceiling of 32,000). What each
+level misses stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -72,33 +58,34 @@ table.
 | Engine clock tree | the limits' | port registers within 13.6 ps of their mean; clock-pin slew 44.75 ps at TT against 60 ps (third pass: 13.5 ps, 47.5 ps) | same runs |
 | Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks pass; frozen, antenna, rebuilt and levels not applicable) in both | same runs |
 | Engine power on the workload | none | 48.8 mW (SRAM power estimated) | same run |
-| Top setup slack at SS, routed | at least 0 | +6.0 ps (`u_router.e_fields[36]` into `u_router.g_pending[3].pending_word[36]`) | `signoff run --record` on the sixth pass's clean clone brought to 53a7782 (and 8d2ab57's pending list), top from the eighth pass's threshold swaps through the last fixes stage (`runs/ninth-pass.rst`) |
-| Top hold slack, routed | at least 0 | +21.9 ps at SS, +13.6 ps at TT, +6.1 ps at FF, both modes, on the engines' views; flat: +12.5 ps at SS, +3.3 ps at FF | same run; flat by `make own-checks` |
-| Top static IR drop | 1.0% of 2.5% | VDD 0.63%, VSS 0.61% | same run |
+| Top setup slack at SS, routed | at least 0 | +3.2 ps (`trk0_tvalid` into `g_link[0].u_link_rx.main_data[2]`) | `signoff run --record` on the tenth pass's clean clone of commit 6d72d02, its last fixes stage and later stages run on commit 4bb2f10 (`runs/tenth-pass.rst`) |
+| Top hold slack, routed | at least 0 | +14.2 ps at SS, +15.1 ps at TT, +4.0 ps at FF, both modes, on the engines' views; flat: +12.7 ps at SS, +4.0 ps at FF | same run; flat by `make own-checks` |
+| Top static IR drop | 1.0% of 2.5% | VDD 0.578%, VSS 0.558% | same run |
 | Top DRC | clean | pass; the deck ran on 276 of 1,377 windows | same run |
-| Top LVS, clock tree, RTL match, equivalence, gate-level bench, grid, mutants, parasitics, corners, macros | pass | pass | same run |
-| Top slew | 0.32 ns | 0 pins over; worst 0.2785 ns at SS (`_42453_/A2`) | same run |
-| Top power on the workload | none | 231.1 mW, each engine counted at 48.82 mW | same run |
-| Top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks pass; frozen, antenna, rebuilt, faults and record not applicable) | same run |
-| Top clock skew across the engine pins | 109.6 ps (what the port budgets leave) | 178.0 to 272.8 ps into the engines at SS, 94.9 to 173.1 ps at FF; out of them 16.1 to 83.0 ps (open) | `make own-checks`, same clone |
+| Top LVS, routing, RTL match, equivalence, gate-level bench, grid, mutants, parasitics, corners, macros | pass | pass | same run |
+| Top clock tree | the limits' | clock-pin slew 34.2 ps at TT against 60 ps (pass); port registers 55.6 ps from their mean at SS against 51.98 ps, 38 of 602 over (open); 43.9 ps at TT and 38.5 ps at FF | same run |
+| Top slew | 0.32 ns | 0 pins over; worst 0.283 ns at SS (`_41954_/A2`) | same run |
+| Top power on the workload | none | 231.2 mW, each engine counted at 48.82 mW | same run |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (28 checks pass, clocks fails on the port skew at SS; frozen, antenna, rebuilt, faults and record not applicable) | same run |
+| Top clock skew across the engine pins | 109.6 ps (what the port budgets leave) | 52.9 to 107.1 ps into the engines at SS, 30.4 to 69.6 ps at FF; out of them 46.7 to 91.9 ps at SS, 43.9 to 86.0 ps at FF (pass) | `make own-checks`, same clone |
 | Engine cells | 27,000 estimate, 54,000 ceiling | 43,518 logic cells after synthesis (1.61 times the estimate) | CI run of commit 568796d |
 | Top cells (own logic) | 16,000 estimate, 32,000 ceiling | 36,854 logic cells after synthesis, over the ceiling (open) | CI run of commit 568796d |
 | Engine outline | about 1.6:1 | 160.5 x 100.4 um core, 164.9 x 104.8 um die | engine floorplan, commit 9a7b2ac |
 | Top outline | about 5:1, engines at most 12 um apart | 800.6 x 160.1 um core, 5.00:1, spine 55.4 um, 11.0 um between engines | top floorplan, commit 9a7b2ac |
 | Four-state simulation | no control output unknown after reset | passes at both levels | `make fourstate` in the clean `make signoff` clone (RTL frozen since ae9aa4c) |
-| Scan shift | every chain shifts | engine 4 x 1,247 flops (fourth pass) and the top's 20 chains of 91 to 2,962 flops pass (Verilator) | `make scan-shift` on the final netlists of the clean `make signoff` clone: engine and top of the fourth pass, 2,247 s; the top again on the seventh, eighth and ninth passes' final netlists (`SCAN_LEVELS=honeyeater_vtx`, `runs/ninth-pass.rst`) |
+| Scan shift | every chain shifts | engine 4 x 1,247 flops (fourth pass) and the top's 20 chains of 91 to 2,962 flops pass (Verilator) | `make scan-shift` on the final netlists of the clean `make signoff` clone: engine and top of the fourth pass, 2,247 s; the top again on the seventh to tenth passes' final netlists (`SCAN_LEVELS=honeyeater_vtx`, `runs/tenth-pass.rst`) |
 
 ![Routed quadrant engine](runs/images/vtx_engine_final_sixth.png)
 
 The signed-off quadrant engine of the sixth pass (clean clone of commit
 533dcad), with every wire drawn.
 
-![Routed top](runs/images/honeyeater_vtx_final_ninth.png)
+![Routed top](runs/images/honeyeater_vtx_final_tenth.png)
 
-The routed top of the ninth pass, as sign-off read it (flow of commit
-53a7782 from the eighth pass's threshold swaps, on the sixth pass's
-engine): the four engines (as their abstracts) in a row on the south
-edge, the event buffers and sine table at the west end, the candidate
+The routed top of the tenth pass, as sign-off read it (clean clone of
+commit 6d72d02, its last fixes stage and later stages on commit
+4bb2f10, on the sixth pass's engine): the four engines (as their
+abstracts) in a row on the south edge, the event buffers and sine table at the west end, the candidate
 list at the east end, and the spine above the engines.
 
 Figures that rest on the SRAM models are estimates, because every macro has
@@ -108,7 +95,8 @@ a typical-only timing view. Each run is recorded in `runs/`.
 
 Closed:
 - The specification (`doc/`), the interface and datapath definitions, and
-  the design review table (R1 to R10 and R13 to R16 covered by named runs).
+  the design review table (R1 to R10 and R12 to R16 covered by named
+  runs; R11, the cell ceiling, recorded and open at the top).
 - The RTL of both levels, frozen, with `LANES` = 1 chosen from the first
   synthesis.
 - The bit-exact reference model, its generated cases, the top bench (12 runs)
@@ -130,8 +118,10 @@ Closed:
 - The engine grid over the SRAMs (static drop 0.82% against the 1.5% share)
   and the top grid kept out of the engines (LVS clean).
 - The top's clock tree: the engine pins fed by a repeated spine tree, the
-  register tree matched to the engines' mean latency in their views (the
-  skew across the engine pins is still open, below).
+  relays that face the engines on each engine's feed and the register
+  tree on a tap of that feed (commit 6d72d02), so that the skew across the
+  engine pins passes the clock check (tenth pass: 52.9 to 107.1 ps into
+  the engines at SS against 109.6 ps).
 - The top's RTL match: the ranked lists' registers, which synthesis maps as
   wide memory rows, are matched by proof (`[[retimed]]`).
 - The engine, signed off: SIGNOFF PASS in the clean `make signoff` clone
@@ -139,18 +129,20 @@ Closed:
   slew 47.5 ps at TT, IR drop 0.817%, DRC 0 and LVS clean; and again,
   built from synthesis by the committed flow, in a clean clone of commit
   533dcad (sixth pass): setup +0.21 ps, hold +7.2 ps at FF, 44.75 ps.
-- The top's setup (+6.0 ps at SS), hold at SS, TT and FF in both modes
-  (+21.9, +13.6 and +6.1 ps on the engines' views), slew (worst
-  0.2785 ns) and IR drop (0.63% against 1.0%) pass in the ninth pass's
-  sign-off, with DRC, LVS, routing, clocks, equivalence and the
-  gate-level bench.
+- The top's setup (+3.2 ps at SS), hold at SS, TT and FF in both modes
+  (+14.2, +15.1 and +4.0 ps on the engines' views), slew (worst
+  0.283 ns), clock-pin slew (34.2 ps at TT) and IR drop (0.58% against
+  1.0%) pass in the tenth pass's sign-off, with DRC, LVS, routing,
+  equivalence and the gate-level bench.
+- The hand-off views without a driving cell (commit d805997): the tenth
+  pass's top was laid out on them, and its sign-off read them.
 - Hold out of the engines: the last fixes stage times the engines' arcs
   at an early derate of 0.90 in place of the constraints' 0.95, since
   the views' register-to-output arcs come from one analysis and read
   the engines' outputs late (23.6 ps on `cand_data[49]` at SS, eighth
-  pass). Flat timing of the ninth pass's top meets hold at SS (+12.5 ps)
-  and FF (+3.3 ps) in both modes, where the eighth pass read -14.4 ps
-  and -10.2 ps.
+  pass). Flat timing of the tenth pass's top meets hold at SS (+12.7 ps)
+  and FF (+4.0 ps) in both modes (ninth pass: +12.5 ps and +3.3 ps),
+  where the eighth pass read -14.4 ps and -10.2 ps.
 - Repair on the routed database: the ECO stage splits clock leaves whose
   register pins read over 60 ps on the routed wires (the engine's clock-pin
   slew went from 88.6 ps to 47.5 ps at TT), sizes up drivers and buffers
@@ -168,38 +160,22 @@ Closed:
 Open:
 - The design is not signed off; `signoff/pending` lists every miss seen
   with its figure.
-- Clock skew across the engine pins (`make own-checks`, ninth pass):
-  178.0 to 272.8 ps into the engines at SS and 94.9 to 173.1 ps at FF,
-  against the 109.6 ps that the port budgets leave; out of them 16.1 to
-  83.0 ps. The relays that face the engines hang on the top's register
-  tree, which splits from the engines' clock feed at the clk port, so
-  those paths get no common-path credit; that tree spreads 243.7 ps at
-  SS, from leaf buffers 60 to 160 um from their drivers, and its match
-  to the engines counts the view's mean latency (356.9 ps) where the
-  engines' port registers sit at about 315.5 ps, and the mean of every
-  top register. On placement estimates, even a relay tree with no spread
-  reads about 126 ps. Commit 6d72d02 hangs the 1,249 relays on each
-  engine's feed and the register tree on a tap of that feed, so that
-  all three share the feed's first buffers (`runs/shared-trunk.rst`).
-  In a scratch run to global route its skew was predicted from measured
-  arrivals (not read by the check) at 53.4 to 110.8 ps into the engines
-  at SS (14 of 1,249 paths over the limit, by at most 1.2 ps) and 30.3
-  to 72.9 ps at FF, with setup at -91.5 ps (TNS -6,415 ps) and 4,925
-  hold buffers, against -61.4 ps (TNS -6,329 ps) and 8,130 buffers for
-  the ninth pass's tree. On the tenth pass's detailed route the same
-  prediction read 57.9 to 103.4 ps into the engines and 46.6 to 93.1 ps
-  out of them at SS, and at most 66.5 ps and 86.6 ps at FF, with no
-  relay path over the limit. No routed layout of it has been signed
-  off, and the clock check has not read it.
-  Its scripts are read by the engine's tree and ECO stages too, which
-  take none of its branches; both stages, run again from them, gave
-  the same databases (tenth pass).
+- The top's port registers spread 55.6 ps from their mean at SS in the
+  tenth pass's sign-off, against 51.98 ps (38 of 602 over; 43.9 ps at TT
+  and 38.5 ps at FF pass). The register tree now starts at a tap of the
+  engines' feed near the middle of the die, and the tree builder
+  balances all of the top's registers together: link 0's input
+  registers at the west end arrived about 85 ps after the output
+  registers of `vtx_tdata` at the east end in a flat reading of the
+  sign-off's extraction. The ninth pass's tree, started at the clock
+  port, read 26.1 ps. The ECO stage's clock delays do not yet pull the
+  port registers together.
 - The setup of the top rests on the threshold swaps: after the last
-  hold repair's route the worst setup path read -62.8 ps, and the swaps
-  moved 199 cells to the fastest flavour (+8.2 ps); the fixes stage
-  left +6.0 ps. In the seventh pass the ECO's route had left
-  `u_collector.pick_engine[0]` at -54.4 ps, its capture clock 164 ps
-  before its launch clock.
+  hold repair's route the worst setup path read -32.7 ps in the tenth
+  pass (-62.8 ps in the ninth), and the swaps moved 339 cells to the
+  fastest flavour (+5.7 ps); sign-off read +3.2 ps. In the seventh
+  pass the ECO's route had left `u_collector.pick_engine[0]` at
+  -54.4 ps, its capture clock 164 ps before its launch clock.
 - The engines' hold margin at the top rests on one derate (0.90),
   calibrated on two paths of the eighth pass (-13.9 ps and -10.7 ps in
   the stage's timing against -14.4 ps and -10.2 ps flat); the other
@@ -207,12 +183,11 @@ Open:
   applies it; the earlier stages of the top still repair hold on the
   views as they are, and so leave the engines' outputs short until the
   fixes stage (507 hold buffers in the ninth pass).
-- Own checks on the ninth pass's top: flat setup equals sign-off at the
-  top's endpoints (+6.0 ps) and in the engines (+0.2 ps); flat hold
-  passes in both modes; the floorplans, SLVT share (10.2%), scan shift
-  (20 chains) and the IR sum (worst VDD 0.916% at `u_engine2` against
-  2.5%) pass. These checks miss at the top: the clock skew across the
-  engine pins and the cell ceiling, above and below.
+- Own checks on the tenth pass's top: flat setup equals sign-off at the
+  top's endpoints (+3.2 ps) and in the engines (+0.2 ps); flat hold
+  passes in both modes; the clock check passes; the floorplans, SLVT
+  share (10.4%), scan shift (20 chains) and the IR sum (worst VDD 0.916% at `u_engine2`
+  against 2.5%) pass. The cell ceiling misses, below.
 - Stamps held by hand: in the clone of the seventh to ninth passes, the
   stamps of stages whose scripts changed without changing what they do
   were rewritten to the new contents and given back their dates (commit
@@ -220,12 +195,6 @@ Open:
   format, for the top's last hold repair in the ninth), so those stages
   kept their databases (`runs/eighth-pass.rst`, `runs/ninth-pass.rst`).
   A clean `make signoff` of the present commit would run them again.
-- The hand-off views: commit d805997 writes them without any driving
-  cell, but the engine's views that the ninth pass's top was laid out
-  on, and that sign-off read, still hold the BUFx4 driving cell on the
-  engine's data and scan inputs (the input arcs move by 6 to 14 ps at
-  SS without it; the output arcs and the LEF stay the same). The top
-  is laid out again on the new views in the next pass.
 - The top's own logic is over the planned cell ceiling (36,854 logic
   cells after synthesis against 32,000).
 - Review findings not mended: synthesis keeps every register (a blanket keep
@@ -245,11 +214,14 @@ Open:
   (one corner) from `flow/lib/feed.tcl` instead of mending them there,
   since `feed.tcl` is an input of both levels' tree stage; it chooses to
   keep wires by the level's name. The DRT-1231 fallback of
-  `route_eco` routes again in the same session; the two kept-wire routes
-  that got stuck (sixth pass: 1,509 violations; seventh pass's trial:
-  551) had each first stopped on DRT-1231 and been routed again so, while
-  the fixes stage's kept-wire route of 3,127 nets met no DRT-1231 and
-  reached 0 violations in four rounds (ninth pass). The fixes stage
+  `route_eco`, which the ECO stage and the last hold repair use, routes
+  again in the same session; every kept-wire route that did so stalled
+  (sixth pass: 1,509 violations; seventh pass's trial: 551; tenth pass's
+  last fixes stage: 303). Commit 4bb2f10 moves the last fixes stage
+  alone to routes in new sessions, which took the tenth pass's stage
+  from the same DRT-1231 to 0 violations; the other two stages still
+  route again in the same session, since `flow/lib/eco_procs.tcl` is an
+  input of every ECO stage of both levels. The fixes stage
   repeats the last hold repair's repair, legalization and report lines;
   one procedure for both would change `flow/lib/eco_procs.tcl`, an input
   of every ECO stage of both levels. The engine's flow reads the hold of
