@@ -11,9 +11,9 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # Hold scan_en high because every flop shifts in this mode
 set_case_analysis 1 [get_ports scan_en]
 
-# Scan budget: the tester side and the chip's scan routing take 4,000 ps
-# of the 10,000 ps shift period, and the top keeps 6,000 ps for its port
-# paths and the engines' own budget behind them
-set scan_budget 4000
+# Scan budget: 4,500 ps of the 10,000 ps shift period lie outside the
+# top, as for the APB ports on the same edge, and the top keeps 5,500 ps
+# for its spine wiring (2,500 ps) and the engines' own part behind it
+set scan_budget 4500
 
 source constraints/honeyeater_vtx_ports.sdc

@@ -93,12 +93,12 @@ from = ["u_apb_bridge.req_address*", "u_apb_bridge.req_write*", "u_apb_bridge.re
 reason = "request and response words are held stable from before the request or acknowledge toggles until the other side has taken them"
 
 # Scan, clock and reset ports. Scan keeps the link budget in functional
-# mode and 4 ns of the 10 ns shift period outside the top.
+# mode and 4.5 ns of the 10 ns shift period outside the top.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 

@@ -44,12 +44,13 @@ names = ["cand_data[116]"]
 reason = "slot index bit 5 of the candidate word is 0 with LANES = 1, since g = j * LANES + l stays below 24"
 
 # Port budgets from the engine's mean register clock arrival. In shift
-# mode the scan ports get half the 10 ns period on each side.
+# mode the scan ports get 7.0 ns of the 10 ns period outside the engine:
+# 4.5 ns beyond the top and 2.5 ns of the top's spine wiring.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
