@@ -95,7 +95,7 @@ SOURCED_vt_swap := flow/lib/eco_procs.tcl
 SOURCED_eco_fix := flow/lib/eco_procs.tcl flow/lib/eco_route.tcl
 define stage
 build/$(1)/$(3).stamp: build/$(1)/$(4).odb FORCE
-	@$$(STAMP) $$@ $$< $$(LIB_TCL) $(2) flow/$(1)/setup.tcl flow/lib/$(3).tcl $$(SOURCED_$(3)) $$(VIEWS_$(1))
+	@$$(STAMP) $$@ $$< $$(LIB_TCL) $(2) flow/$(1)/setup.tcl flow/lib/$(3).tcl $$(SOURCED_$(3)) $$(wildcard flow/$(1)/$(3).tcl) $$(VIEWS_$(1))
 
 build/$(1)/$(3).odb: build/$(1)/$(3).stamp
 	$$(call openroad,$(1),flow/lib/$(3).tcl,build/$(1)/$(3).log)

@@ -85,7 +85,8 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Bound both asynchronous resets to their synchronizers within one clk
-# period, so that every copy of a synchronizer sees the same edge
+# period, so that the copies of a synchronizer resolve one edge at most
+# one cycle apart
 set_max_delay -ignore_clock_latency -from $reset_ports 1000
 # Drop hold on the resets because they are sampled, never timed
 set_false_path -hold -from $reset_ports

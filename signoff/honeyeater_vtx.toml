@@ -74,7 +74,7 @@ reason = "apb_pprot is part of the APB4 port set, and the interface states that 
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and each reaches only two-flop synchronizers, one in each clock domain"
+reason = "both resets are asserted asynchronously and reach only two-flop synchronizers: rst_n two in the clk domain (u_core_reset and u_core_reset_east) and one in the pclk domain, presetn one in each. The two clk copies can resolve one edge of rst_n a cycle apart, which is harmless, because each side stays in reset for at least 63 common cycles and no transfer reaches the collector in the first cycles after release"
 
 [[crossing]]
 scheme = "other"

@@ -193,6 +193,12 @@ if {[llength $relay_clocks]} {
   match_relay_latency $relay_roots $relay_latency
 }
 
+# Run the level's own steps on the built tree
+set level_tree_script [file join flow $::env(BLOCK) cts.tcl]
+if {[file exists $level_tree_script]} {
+  source $level_tree_script
+}
+
 # Order the chains again along the leaf nets, so that shift hops need
 # few hold buffers
 restitch_scan_chains $scan_chains scan_in scan_out

@@ -340,6 +340,12 @@ if {[info exists block_clock_feed] && $block_clock_feed} {
   }
 }
 
+# Run the level's own steps on the routed tree
+set level_eco_script [file join flow $::env(BLOCK) eco.tcl]
+if {[file exists $level_eco_script]} {
+  source $level_eco_script
+}
+
 # Repair setup by sizing, threshold and pin swaps. Rebuffering and
 # buffer removal on the routed nets stopped with RSZ-0074 (a net whose
 # global route reached one of its two pins).
