@@ -19,8 +19,8 @@ holds ``sin`` in bits [15:0] and ``cos`` in bits [31:16], both signed with
    sin_A = round(16384 * sin(2 pi (A + 0.5) / 256)), and cos_A alike.
 
 The reciprocal table has 256 words, addressed by the mantissa ``m`` of V
-below. Bits [15:0] hold T[m], and bits [31:16] are stored and read back but
-not used. Software loads
+below. Bits [15:0] hold T[m] as an unsigned number, and bits [31:16] are
+stored and read back but not used. Software loads
 
    T[m] = round(2^15 * 512 / (513 + 2 m)),
 
@@ -32,13 +32,13 @@ Router
 
 For each track, the router reads ``s`` and ``c`` from the table and forms
 ``s2 = (s * s) >>> 14``, ``c2 = (c * c) >>> 14`` and ``sc = (s * c) >>> 14``,
-each kept as 16 bits.
+each kept as the low 16 bits of the shifted product.
 
 The track's quadrant is ``q = phi[11:10]`` and its position in the quadrant
 is ``p = phi[9:0]``. The primary copy goes to engine q. A copy marked
 duplicate also goes to engine (q - 1) mod 4 when ``p < DUP_BAND``, and to
 engine (q + 1) mod 4 when ``p >= 1024 - DUP_BAND``. A track with any copy sets
-the shared bit in all its copies.
+the shared bit in all its copies, also when the 16-track limit drops one.
 
 The router reads an event in the order (track index on its link, link
 number). Each engine receives its copies in that order. An engine's 17th and

@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in
 it. They worked concrete cases through it and reported only the faults that
-they could show with a failing case. R1 to R12 are their findings. R13 to R16
-were found later in the rules for links, drain and collection, and their fixes
-are part of :doc:`interface`.
+they could show with a failing case. R1 to R12 are their findings. R13 to R17
+were found later in the rules for links, drain, collection and ranking, and
+their fixes are part of :doc:`interface`.
 
 A run named under "Covered by" is a run of the top testbench (top) or of the
 engine testbench (engine) with that plusarg, or the named flow run. A finding
@@ -190,6 +190,16 @@ model" passed at commit b6d27cd.
        has one holding register per engine and serves writes before list
        reads.
      - top ``+test=backpressure``, engine ``+test=drain``
+     - Done
+   * - R17
+     - The collector had no ranking key, so when an event had more than 16
+       candidates, which 16 vertices were sent depended on when the engines
+       finished.
+     - Major
+     - A total rank key (tracks, primary, quadrant, slot index) chooses the
+       16 vertices that are sent and gives their output order.
+     - top ``+test=workload`` (every event has more than 16 candidates, and
+       the 16th and 17th have the same number of tracks)
      - Done
 
 The plan left the scan port budgets in ``shift`` and the drivers of the clock

@@ -39,8 +39,11 @@ under ``build/views/``, one folder per level and revision
      - ``NAME.spef``
      - Extracted from the final routed layout
    * - Constraints
-     - ``NAME_func.sdc``, ``NAME_shift.sdc``
-     - One constraint set per mode
+     - ``NAME_func_ss.sdc``, ``NAME_func_tt.sdc``, ``NAME_func_ff.sdc``,
+       ``NAME_shift_ss.sdc``, ``NAME_shift_tt.sdc``, ``NAME_shift_ff.sdc``
+     - One standalone constraint set per mode and corner, with the port
+       budgets folded in and the mean register clock arrival of each clock
+       written as numbers measured on that corner's final layout
 
 Each Liberty view is written in a session of its own with one corner loaded,
 from constraints that put no driving cell on ``clk``. The timing-model writer
@@ -100,8 +103,9 @@ Clocks and resets
      - Asynchronous to ``clk``. 10 ns in ``shift``.
    * - ``rst_n``
      - Low for at least 64 ``clk`` cycles (66.5 ns)
-     - Resets the ``clk`` domain. Asserted asynchronously, released through a
-       two-flop synchronizer.
+     - Resets the ``clk`` domain. Asserted asynchronously and released
+       through two-flop synchronizers, two in the ``clk`` domain and one in
+       the ``pclk`` domain.
    * - ``presetn``
      - Low for at least 4 ``pclk`` cycles (40 ns)
      - Resets the ``pclk`` domain. The core keeps running with its
@@ -112,8 +116,8 @@ You may assert either reset alone or both together, in any cycle. While
 event in flight is cut without ``vtx_tlast`` and APB accesses end with
 ``apb_pslverr``. Your receiver must drop a vertex event cut that way. After
 ``rst_n``, each link discards its beats up to and including its first
-trailer. Write the configuration again after every ``rst_n`` (see Known
-limits).
+trailer. ``rst_n`` returns the configuration registers to their reset
+values, so write the configuration again after every ``rst_n``.
 
 Scan
 ----
@@ -175,9 +179,10 @@ The budgets below are the delay allowed outside the top, in both directions.
      - 4.5 ns
      - ``BUFx4_ASAP7_75t_R``, 8 fF
 
-``rst_n`` and ``presetn`` are bounded by a 2.0 ns maximum delay from the pin
-to their synchronizers. The engine's own port budgets are derived in the
-timing plan of :doc:`specification`.
+``rst_n`` and ``presetn`` are bounded by a 1.0 ns maximum delay from the pin
+to their synchronizers, less than one ``clk`` period, so the copies of one
+reset resolve an edge at most one cycle apart. The engine's own port budgets
+are derived in the timing plan of :doc:`specification`.
 
 Clock tree
 ----------
@@ -195,50 +200,6 @@ nearly the same clock arrival. The ``clk`` insertion delay of the whole top
 is in its Liberty view, and your tree balances to the top's ``clk`` pin. The
 clock tree is frozen before the ECOs, so both revisions have the same tree.
 
-Figures
--------
-
-Every figure comes from a run recorded in ``runs/``, and this table is filled
-in as the runs complete. No run has completed yet.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 44 28 28
-
-   * - Figure
-     - Target
-     - Measured
-   * - Cycles between events (top ``+test=workload``)
-     - at most 432
-     - not yet run
-   * - Setup WNS at SS, both modes
-     - at least 0
-     - not yet run
-   * - Hold WNS at SS and FF, both modes
-     - at least 0
-     - not yet run
-   * - Static IR drop, engine
-     - at most 1.5%
-     - not yet run
-   * - Static IR drop, top
-     - at most 1.0%
-     - not yet run
-   * - SLVT share of cells
-     - at most 25%
-     - not yet run
-   * - Engine cells
-     - 27,000 (estimate)
-     - not yet run
-   * - Top own cells
-     - 16,000 (estimate)
-     - not yet run
-   * - Engine outline
-     - about 144 x 90 um core (estimate)
-     - not yet run
-   * - Top outline
-     - about 730 x 146 um core (estimate)
-     - not yet run
-
 Known limits
 ------------
 
@@ -247,14 +208,9 @@ Known limits
   rests on them, the hand-off Liberty views included, is an estimate.
 * The macro powers in the IR analysis are assigned figures (1.5, 2 and 4 mW
   per macro), not values from the macro views.
-* The outlines above are the plan's estimates until the first synthesis gives
-  measured cell counts.
 * A link keeps the 432-cycle event cadence with up to 128 tracks per event.
   Beyond that it falls behind the cadence, but no aligned event is lost.
 * Two different vertices whose first shared track is the same are taken as
   copies, and only the better one is sent.
-* :doc:`interface` states two different rules for the configuration
-  registers under ``rst_n``, so your software should write the configuration
-  again after every ``rst_n``.
 * The tie-break ECO awaits the approval of the trigger-menu owners, and the
   covariance-floor ECO that of the emulator owners.

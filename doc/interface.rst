@@ -158,11 +158,13 @@ The receiver applies these rules to each link, in this order.
    or whose count differs from the number of tracks received, is counted in
    ``TRL_ERR`` and flags the link's part. The tracks already stored stay in
    the event. A ``tlast`` on the high beat of a track ends the event there,
-   drops the partial track and counts as a trailer error.
+   drops the partial track and counts as a trailer error. A part of more
+   than 255 tracks always has a trailer error, because the count has 8 bits.
 
 A ``tlast`` on a good header that matches the open event gives an empty
 part with a trailer error. The trailer's count is the number of complete
-tracks received, dropped ones included.
+tracks received, dropped ones included. Discarded beats are neither checked
+nor counted.
 
 Dropped tracks take no buffer write slot. The first good header after the
 reset's discard phase, on any link, opens the first event. When several
@@ -170,7 +172,9 @@ links offer one in the same cycle, the lowest link number opens it, and a bad
 header in that cycle counts against the event just opened. After that, the
 open event number goes up by one each time an event closes. An event closes
 when every link has given its trailer for it, or is held ahead of it, or had
-a header error in it.
+a header error in it. A link that has given its part of the open event holds
+its next header until that event closes. It takes at most two more beats
+meanwhile, and it examines the header and those beats only then.
 
 Each link has a four-entry track FIFO. The event buffer takes one track per
 cycle from the four FIFOs in turn, so when all four links carry kept tracks,
@@ -184,8 +188,9 @@ Vertex stream
 For each event, the block sends up to 16 vertices of two beats each, best
 first, and then one trailer beat with ``vtx_tlast`` high. An event with no
 vertex is the trailer alone. ``vtx_tdata`` and ``vtx_tlast`` hold while
-``vtx_tvalid`` is high and ``vtx_tready`` is low, and ``vtx_tdata`` keeps the
-last beat sent while ``vtx_tvalid`` is low.
+``vtx_tvalid`` is high and ``vtx_tready`` is low. Between resets,
+``vtx_tdata`` keeps the last beat sent while ``vtx_tvalid`` is low. After
+``rst_n``, ``vtx_tdata`` can take any value until the first beat.
 
 Vertex beat 0:
 
@@ -210,7 +215,8 @@ Bits        Field
 [15:0]      ``Cxx``, unsigned, 2^-16 mm^2
 [31:16]     ``Cxy``, signed, 2^-16 mm^2
 [47:32]     ``Cyy``, unsigned, 2^-16 mm^2
-[55:48]     Identity of the first shared track (link, index)
+[55:48]     Identity of the first shared track: its link number in bits
+            [55:54] and its track index on that link below
 [56]        The identity is valid
 [63:57]     Zero
 =========== ========================================================
@@ -291,19 +297,27 @@ multiple of 4 is unmapped. Only full-word accesses
 write with another ``apb_pstrb``, a write to a read-only register, a write to
 a configuration register or any table access while ``ENABLE`` is 1 or the
 block is not idle, or any access while ``rst_n`` is in effect. Unused bits
-read as 0.
+read as 0. The configuration registers are ``D0_MIN`` to ``COV_FLOOR_K``.
+``CTRL`` can be written at any time outside ``rst_n``.
 
 Every access crosses into the core clock and back. With ``pclk`` at 100 MHz
-and ``clk`` at 961.9 MHz, ``apb_pready`` rises 6 ``pclk`` cycles after the
-setup phase, or 7 when the acknowledge reaches the bridge just after a
-``pclk`` edge, which happens to at most one access in five.
+and ``clk`` at 961.9 MHz, ``apb_pready`` is high in the fifth ``pclk`` cycle
+of the access phase. A read of ``CHI2_CUT``, ``Z_WINDOW``, ``SEED_VAR``,
+``MIN_TRACKS`` or ``RECIP`` also waits for engine 0, and its ``apb_pready``
+is high in the sixth cycle. An access that starts while ``rst_n`` is in
+effect does not cross and ends in the second cycle.
 
 ========== =============== ====== ===== ====================================================
 Address    Name            Access Reset Function
 ========== =============== ====== ===== ====================================================
 0x000      ``ID``          RO     -     0x48560001
-0x004      ``CTRL``        RW     0     [0] ``ENABLE``: links are accepted
-0x008      ``STATUS``      RO     -     [0] ``IDLE``: no event in the block
+0x004      ``CTRL``        RW     0     [0] ``ENABLE``: links are accepted. Clearing it stops every
+                                        link at once, also in mid-event, and each link goes on from
+                                        there when it is set again. Beats already taken are still
+                                        examined.
+0x008      ``STATUS``      RO     -     [0] ``IDLE``: no event in the block. An open event to which
+                                        any link has given a part, an empty part held ahead
+                                        included, is in the block, so ``IDLE`` is 0 until it has left.
 0x010      ``D0_MIN``      RW     0     [15:0] displacement cut, 2^-10 mm
 0x014      ``DUP_BAND``    RW     0     [7:0] edge band for duplication, 2 pi / 4096
 0x018      ``CHI2_CUT``    RW     0     [15:0] chi-square gate, 2^-8
@@ -325,7 +339,9 @@ Address    Name            Access Reset Function
 ========== =============== ====== ===== ====================================================
 
 Counters saturate at 0xFFFF and are cleared by ``rst_n`` only. A counter
-follows its event by up to 4 cycles, and ``IDLE`` rises up to 5 cycles
+follows its event by up to 4 cycles, counted from the cycle in which the link
+examines the beat (for ``QUAD_DROP``, in which the router drops the copy, and
+for ``EVENTS``, in which the trailer is sent). ``IDLE`` rises up to 5 cycles
 after the last trailer has left the vertex stream, never early. ``RECIP``
 writes go to every lane of every engine, and reads return engine 0's lane 0.
 The table contents are given in :doc:`datapath`. Configuration registers are
@@ -421,9 +437,11 @@ Bits        Field
 [95:80]     ``s2`` = (s * s) >>> 14
 [111:96]    ``c2`` = (c * c) >>> 14
 [127:112]   ``sc`` = (s * c) >>> 14
-[133:128]   Track index on its link
+[133:128]   Track index on its link: its place among the link's kept
+            tracks of the event (0 to 63)
 [135:134]   Link number
-[136]       Shared: the track was also sent to a neighbouring engine
+[136]       Shared: the track has a copy for a neighbouring engine, also
+            when the 16-track limit drops that copy
 [137]       Primary: this copy is in the track's own quadrant
 =========== ========================================================
 
@@ -440,7 +458,8 @@ Bits        Field
 [95:80]     ``Cyy``
 [100:96]    Number of tracks
 [101]       Primary
-[109:102]   Identity of the first shared track
+[109:102]   Identity of the first shared track: its link number in bits
+            [109:108] and its track index on that link below
 [110]       The identity is valid
 [116:111]   Slot index ``g``
 =========== ========================================================

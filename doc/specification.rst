@@ -28,7 +28,7 @@ registers are given in :doc:`interface` and the arithmetic in
    * - Engine
      - ``vtx_engine``
      - 27,000
-     - 9
+     - 6
      - M1 to M6
      - 1.6:1
    * - Top
@@ -40,17 +40,17 @@ registers are given in :doc:`interface` and the arithmetic in
    * - Whole
      -
      - 124,000 placed, 43,000 unique
-     - 40
+     - 28
      -
      -
 
 The engine has one size parameter, ``LANES``, the number of chi-square lanes.
-It is 2 by default and 1 is allowed. Each lane owns two vertex stores and a
+It is 1, and 2 is also supported. Each lane owns two vertex stores and a
 reciprocal table and sweeps its own 24 slots in 25 cycles, so an engine
 handles 16 tracks per event with either value. An event brings at most 16
 tracks to an engine, so at most 16 slots are ever valid in a context and the
-24 slots of a single lane are enough. ``LANES`` takes the value whose engine cell count
-comes nearest 27,000 in the first synthesis.
+24 slots of a single lane are enough. With one lane, the engine's cell count
+comes nearer the estimate of 27,000.
 
 Event flow
 ----------
@@ -152,8 +152,9 @@ next event is already behind it.
      - 32
    * - Output
      - ``collector``
-     - 16 vertices of two beats, then the trailer
-     - 33
+     - 16 vertices of two beats, then the trailer. List writes come first, so
+       the next event's candidates can add one cycle each.
+     - 33, and up to 32 more
 
 The event buffer takes one track per cycle from the four FIFOs in turn, so
 while all four links carry kept tracks, each link runs at half its beat rate.
@@ -374,7 +375,14 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
-are asserted asynchronously and sampled by two-flop synchronizers. Every other
+are asserted asynchronously and sampled by two-flop synchronizers. ``rst_n``
+reaches two of them in the ``clk`` domain, ``u_core_reset`` for the links,
+the router, the relays and the registers, and ``u_core_reset_east`` for the
+collector and the ``vtx_tvalid`` gate, and one in the ``pclk`` domain.
+``presetn`` reaches one in each domain. The two ``clk`` copies can resolve
+one edge of ``rst_n`` a cycle apart. This does no harm, because each side
+stays in reset for at least 63 common cycles, and no transfer reaches the
+collector until software has enabled the links again. Every other
 flop uses the synchronized reset synchronously, because no ASAP7 scan flop has
 an asynchronous reset. Only control state is reset: valid bits, counters,
 state machines and handshakes. Each reset is also synchronized into the other
@@ -394,8 +402,8 @@ it at their pin.
    * - ``rst_n``
      - 64 ``clk`` cycles (66.5 ns)
      - Link alignment, FIFOs, events in flight, credits, engine valid bits
-       and contexts, the collector, every counter, and the ``clk`` side of
-       the bridge
+       and contexts, the collector, every counter, the configuration
+       registers, and the ``clk`` side of the bridge
      - ``trk*_tready`` and ``vtx_tvalid`` low, a vertex event in flight cut
        without ``vtx_tlast``, APB accesses end with ``apb_pslverr``
    * - ``presetn``
@@ -404,12 +412,12 @@ it at their pin.
      - ``apb_pready`` low, the access in flight abandoned, the core keeps
        running with its configuration
 
-The ``rst_n`` length covers its synchronizer, the engines' port register and
+The ``rst_n`` length covers its synchronizers, the engines' port register and
 the two ``pclk`` cycles that the bridge needs to see it. The ``presetn`` length
-covers its synchronizer and the ``clk`` side of the bridge. Table contents are
-held in SRAM and are not reset. Software should write the configuration again
-after every ``rst_n``, because :doc:`interface` states two different rules for
-the configuration registers under ``rst_n``.
+covers its synchronizers and the ``clk`` side of the bridge. Table contents are
+held in SRAM and are not reset. ``rst_n`` returns the configuration registers
+to their reset values, so software must write the configuration again after
+every ``rst_n``.
 
 Every handshake output at a port (``trk*_tready``, ``vtx_tvalid``,
 ``apb_pready``) is gated by its domain's synchronized reset right at the
@@ -459,31 +467,33 @@ clocks.
 Floorplan
 ---------
 
-The outlines below are the plan's estimates. They will be recomputed from the
-cell counts of the first synthesis, and until then you should treat every
-size in this section as an estimate.
+The engine below is described as it is built. The sizes given for the top
+are the plan's estimates, made from the estimated cell counts. The top's
+floorplan sizes its core from the row of event buffers, engines and
+candidate list that it places.
 
 Engine
 ~~~~~~
 
-Engine cells average about 0.15 um2, so 27,000 cells take about 4,000 um2.
-With two lanes, the nine macros take 1,944 um2: three track stores of 102
-um2, four vertex stores of 234 um2 and two reciprocal tables of 351 um2. At
-46% utilization, counting cells and macros over the core, the core is about
-12,900 um2, or about 144 x 90 um at 1.6:1.
+The engine has one lane, so it holds six macros of 1,126 um2 in all: three
+track stores, two vertex stores and one reciprocal table. The floorplan sizes
+the core from the synthesized netlist, counting every flop at the area of its
+scan twin, at 46% utilization of cells and macros and an aspect of 1.6:1.
+For the netlist of 43,518 logic cells this gives a core of 160.5 x 100.4 um.
 
 All 349 engine ports sit on the north edge, facing the top's spine, so no
-macro is placed there. Lane 0 keeps its vertex stores on the west edge,
+macro is placed there. The two vertex stores are stacked on the west edge,
 mirrored so that their pins (all on one side, on M4) face east into the lane's
-logic. Lane 1 mirrors this on the east edge. The reciprocal tables sit on the
-south edge beside their lane's stores, and the three track stores sit at the
-centre of the south edge with their pins toward the centre line. The track
-register, the select and the update are placed in the middle, where both lanes
-reach them. Each macro is flush with the core edge, so that no short row loses
-its taps. Each pin edge keeps a channel sized from its pin count, because a
-vertex store brings about 140 live pins onto 28 um and the lanes fan 128-bit
-words into their multipliers every cycle. The engine runs out of routing
-before it runs out of placement sites.
+logic. The reciprocal table sits on the south edge east of them, across a
+12 um channel for the stores' pins. The three track stores sit at the centre
+of the south edge, two stacked west of the centre line and one east of it,
+with their pins toward a 14 um channel on that line. The track register, the
+select and the update are placed in the middle. Each macro is flush with the
+core edge, so that no short row loses its taps. The channels are sized from
+the pin counts, because the stacked vertex stores bring about 280 live pins
+onto 56 um of edge, the track stores about 300 into the centre channel, and
+the lane fans 128-bit words into its multipliers every cycle. The engine runs
+out of routing before it runs out of placement sites.
 
 Top
 ~~~
@@ -565,8 +575,9 @@ Each budget is the delay outside the block and holds in both directions.
 
 The top's data ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF
 (links) or 8 fF (vertex stream, APB, scan). The clock and reset ports take the
-same driver. ``rst_n`` and ``presetn`` are bounded by a 2.0 ns maximum delay to
-their synchronizers.
+same driver. ``rst_n`` and ``presetn`` are bounded by a 1.0 ns maximum delay to
+their synchronizers. The bound is less than one ``clk`` period, so it keeps
+the copies of one reset within one cycle of each other.
 
 Every engine port is registered next to its pin inside the engine, and the
 top drives or captures it from a relay register near the engine. Of the
