@@ -25,7 +25,7 @@ TOP_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/
 # stage_times.txt: $(call openroad,BLOCK,SCRIPT,LOG[,VARIABLES]). The
 # console goes to a file beside the log, since a crash's stack trace is
 # written there alone.
-openroad = start=$$(date +%s); $(4) BLOCK=$(1) $(OPENROAD) -no_init -exit -log $(3) $(2) > $(basename $(3)).out 2>&1; status=$$?; \
+openroad = start=$$(date +%s); $(4) BLOCK=$(1) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit -log $(3) $(2) > $(basename $(3)).out 2>&1; status=$$?; \
   echo "$(basename $(notdir $(3))) $$(($$(date +%s) - start)) s" >> build/$(1)/stage_times.txt; exit $$status
 
 # Abstracts of the routed levels, named here because the targets below
@@ -150,22 +150,33 @@ endef
 $(eval $(call abstracts,$(ENGINE),$(ENGINE_SDC)))
 $(eval $(call abstracts,$(TOP),$(TOP_SDC)))
 
-# Hand-off views of each level, named after its module
-.PHONY: views
-views: $(ENGINE_VIEWS) $(TOP_VIEWS) $(E)/final.gds $(T)/final.gds
-	for level in $(ENGINE) $(TOP); do \
-	  out=build/views/$$level; mkdir -p $$out; \
-	  cp build/$$level/final.gds $$out/$$level.gds; \
-	  cp build/$$level/abstract.lef $$out/$$level.lef; \
-	  cp build/$$level/abstract_slow.lib $$out/$${level}_ss.lib; \
-	  cp build/$$level/abstract_typical.lib $$out/$${level}_tt.lib; \
-	  cp build/$$level/abstract_fast.lib $$out/$${level}_ff.lib; \
-	  cp build/$$level/final.v $$out/$$level.v; \
-	  cp build/$$level/final.spef $$out/$$level.spef; \
-	  cp constraints/$${level}_func.sdc $$out/$${level}_func.sdc; \
-	  cp constraints/$${level}_shift.sdc $$out/$${level}_shift.sdc; \
-	  cp constraints/$${level}_ports.sdc $$out/$${level}_ports.sdc; \
+# Hand-off views of each level, named after its module. The constraints
+# of each mode and corner are written to stand alone in the view folder,
+# and read back from there to give the flow's slack at every port.
+view_sdc = BLOCK=$(1) MODE=$(2) CORNER=$(3) VIEW_DIR=$(4) $(OPENROAD) -no_init -exit -log build/$(1)/views_sdc_$(2)_$(3).log flow/lib/views_sdc.tcl > /dev/null && \
+  BLOCK=$(1) MODE=$(2) CORNER=$(3) VIEW_DIR=$(4) $(OPENROAD) -no_init -exit -log build/$(1)/views_check_$(2)_$(3).log flow/lib/views_check.tcl > /dev/null
+define handoff
+views-$(2): $$(VIEWS_OWN_$(1)) build/$(1)/final.gds
+	out=build/views/$(1); mkdir -p $$$$out; \
+	cp build/$(1)/final.gds $$$$out/$(1).gds; \
+	cp build/$(1)/abstract.lef $$$$out/$(1).lef; \
+	cp build/$(1)/abstract_slow.lib $$$$out/$(1)_ss.lib; \
+	cp build/$(1)/abstract_typical.lib $$$$out/$(1)_tt.lib; \
+	cp build/$(1)/abstract_fast.lib $$$$out/$(1)_ff.lib; \
+	cp build/$(1)/final.v $$$$out/$(1).v; \
+	cp build/$(1)/final.spef $$$$out/$(1).spef; \
+	for mode in func shift; do \
+	  for corner in slow typical fast; do \
+	    $$(call view_sdc,$(1),$$$${mode},$$$${corner},$$$$out) || exit 1; \
+	  done; \
 	done
+endef
+VIEWS_OWN_$(ENGINE) := $(ENGINE_VIEWS)
+VIEWS_OWN_$(TOP) := $(TOP_VIEWS)
+.PHONY: views views-engine views-top
+views: views-engine views-top
+$(eval $(call handoff,$(ENGINE),engine))
+$(eval $(call handoff,$(TOP),top))
 
 # Views from the engine's global placement, for the top's early checks in
 # CI

@@ -11,10 +11,11 @@ production. Ports, formats and registers are specified in :doc:`interface`.
 Hand-off views
 --------------
 
-``make views`` builds both levels of both revisions and writes their views
-under ``build/views/``, one folder per level and revision
-(``honeyeater_vtx``, ``vtx_engine``, ``honeyeater_vtx_eco``,
-``vtx_engine_eco``). Every file is named after its module.
+``make views`` builds both levels of the base revision and writes their
+views under ``build/views/``, one folder per level (``honeyeater_vtx``,
+``vtx_engine``). ``make views-engine`` and ``make views-top`` build one level.
+The ECO revision has no flow yet, so it has no views. Every file is named
+after its module.
 
 .. list-table::
    :header-rows: 1

@@ -25,11 +25,17 @@ proc route_in_new_sessions {stage script} {
   set resume [file join $::build_dir ${stage}_resume.odb]
   write_db $resume
   set ::env(ECO_RESUME) $resume
+
+  # Start the binary that make named for the stage
+  set openroad openroad
+  if {[info exists ::env(OPENROAD)]} {
+    set openroad $::env(OPENROAD)
+  }
   for {set session 1} {$session <= 3} {incr session} {
     puts "$stage: routing in new session $session from $resume"
     set log [file join $::build_dir ${stage}_route$session.log]
     set status 0
-    if {[catch {exec openroad -no_init -exit -log $log $script >@ stdout 2>@ stderr}]} {
+    if {[catch {exec $openroad -no_init -exit -log $log $script >@ stdout 2>@ stderr}]} {
       set status 1
       if {[lindex $::errorCode 0] eq "CHILDSTATUS"} {
         set status [lindex $::errorCode 2]
