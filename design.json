@@ -10,7 +10,7 @@
   "more_resets": [{"port": "presetn", "active": "low"}],
   "bench": {"top": "honeyeater_vtx_tb", "files": ["tb/top/*.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
             "plusargs": ["+test=workload", "+test=order", "+test=edges", "+test=select", "+test=errors",
-                         "+test=align", "+test=full_rate", "+test=backpressure", "+test=apb",
+                         "+test=align,first_event", "+test=full_rate", "+test=backpressure", "+test=apb",
                          "+test=reset_core", "+test=reset_apb", "+test=reset_both +verilator+rand+reset+2"],
             "timescale": "1ns/1ps"},
   "spec": "doc/specification.rst",

@@ -968,6 +968,118 @@ def top_reset_both():
     return case
 
 
+# First event after rst_n. Link 0 ends its discard phase in cycle 1 and
+# sends bad headers of n - 2 and n - 1 in cycles 2 and 4, and link 3's good
+# header of n comes in one cycle around them. The links start together and
+# send one beat a cycle, so a cycle here is that of the beat at the port.
+
+FIRST_EVENT = 0x0C02
+
+
+# Place each piece at its cycle, or straight after the one before
+def placed(pieces):
+    stream = []
+    cycle = 0
+    for start, beats in pieces:
+        for position, beat in enumerate(beats):
+            beat.idle = 0
+            if position == 0 and start is not None:
+                assert start > cycle, "beats must not overlap"
+                beat.idle = start - cycle - 1
+            cycle += beat.idle + 1
+            stream.append(beat)
+    return stream
+
+
+def bad_header(number, last=False):
+    beat = vm.header_beat(number)
+    flip_bit(beat, 5)
+    beat.last = last
+    return beat
+
+
+def lead_in(kind, rng):
+    n = FIRST_EVENT
+    if kind == "clean":
+        # The tail of an event cut by the reset: two tracks and a trailer
+        tracks = [prompt_track(rng), prompt_track(rng)]
+        return [(1, vm.link_event(n - 3, tracks)[1:])]
+    beats = [vm.trailer_beat(n - 3, 0), bad_header(n - 2), vm.trailer_beat(n - 2, 0)]
+    if kind == "bad_tlast":
+        beats.append(bad_header(n - 1, True))
+    else:
+        beats.extend([bad_header(n - 1), vm.trailer_beat(n - 1, 0)])
+    return [(1, beats)]
+
+
+FIRST_EVENT_CASES = {
+    # name: (link 0's lead-in, its first good event, cycle of link 3's header)
+    "two_before": ("bad", 0, 2),
+    "one_before": ("bad", 0, 3),
+    "same_cycle": ("bad", 0, 4),
+    "one_after": ("bad", 0, 5),
+    "two_after": ("bad", 0, 6),
+    "tie_ahead": ("bad", 4, 6),
+    "tie_clean": ("clean", 4, 6),
+    "tie_tlast": ("bad_tlast", 4, 5),
+}
+
+
+def first_event_case(name, seed):
+    kind, ahead, link3_cycle = FIRST_EVENT_CASES[name]
+    case = TopCase(f"first_event/{name}", seed, FIRST_EVENT, chi2_cut=0xFFFF, z_window=10)
+    rng = case.rng
+    n = FIRST_EVENT
+
+    # Four tracks of one vertex in quadrant 0, all at one z
+    vertex = Vertex(1.5, -1.0, 12.0)
+    tracks = [dataclasses.replace(track, z0=round(vertex.z * 32.0))
+              for track in vertex_tracks(rng, vertex, 45.0, 4, 0)]
+
+    # Links 1 to 3 send n onwards, and link 0 starts at n + ahead
+    events = {link: [vm.link_event(n + step, []) for step in range(ahead)] for link in range(vm.LINKS)}
+    for link in range(vm.LINKS):
+        events[link].append(vm.link_event(n + ahead, [tracks[link]]))
+        events[link].append(vm.link_event(n + ahead + 1, []))
+    pieces = {
+        0: lead_in(kind, rng) + [(None, flatten(events[0][ahead:]))],
+        1: [(40, [vm.trailer_beat(n - 1, 0)])] + [(None, flatten(events[1]))],
+        2: [(40, [vm.trailer_beat(n - 1, 0)])] + [(None, flatten(events[2]))],
+        3: [(1, [vm.trailer_beat(n - 1, 0)]), (link3_cycle, flatten(events[3]))],
+    }
+    case.streams = [placed(pieces[link]) for link in range(vm.LINKS)]
+    closed = case.build()
+    return case, closed
+
+
+def top_first_event():
+    n = FIRST_EVENT
+
+    # Outcomes by the receive rules: (first event, link flags of it,
+    # tracks of its vertex, HDR_ERR of link 0, DISCARD of each link)
+    rule = {
+        "two_before": (n, 0b0001, 3, 2, [2, 0, 0, 0]),
+        "one_before": (n, 0b0001, 3, 2, [1, 0, 0, 0]),
+        "same_cycle": (n, 0b0001, 3, 2, [1, 0, 0, 0]),
+        "one_after": (n, 0b0000, 4, 2, [0, 0, 0, 0]),
+        "two_after": (n, 0b0000, 4, 2, [0, 0, 0, 0]),
+        "tie_ahead": (n + 4, 0b0000, 4, 2, [0, 4, 4, 4]),
+        "tie_clean": (n + 4, 0b0000, 4, 0, [0, 4, 4, 4]),
+        "tie_tlast": (n + 4, 0b0000, 4, 2, [0, 4, 4, 4]),
+    }
+    for position, name in enumerate(FIRST_EVENT_CASES):
+        case, closed = first_event_case(name, 1101 + position)
+        number, flags, count, header_errors, discards = rule[name]
+        first = closed[0].output
+        assert first.number == number, f"{name}: first event 0x{first.number:04x}"
+        assert first.beats[-1][0] >> 24 & 0xF == flags, f"{name}: link flags of the first event"
+        assert sent_tracks(first) == [count], f"{name}: vertex of the first event {sent_tracks(first)}"
+        counters = case_counters(case)
+        assert counters["HDR_ERR"] == [header_errors, 0, 0, 0], f"{name}: HDR_ERR {counters['HDR_ERR']}"
+        assert counters["DISCARD"] == discards, f"{name}: DISCARD {counters['DISCARD']}"
+        assert counters["EMPTY_PART"] == [0, 0, 0, 0], f"{name}: EMPTY_PART {counters['EMPTY_PART']}"
+
+
 # Engine cases
 
 class EngineCase:
@@ -1277,6 +1389,7 @@ TOP_RUNS = {
     "reset_core": top_reset_core,
     "reset_apb": top_reset_apb,
     "reset_both": top_reset_both,
+    "first_event": top_first_event,
 }
 
 ENGINE_RUNS = {

@@ -78,6 +78,9 @@ module link_rx (
   logic        header_good_q;
   logic        header_last_q;
   logic [15:0] header_event_q;
+  logic        bad_pending;
+  logic        skip_beat;
+  logic        next_header;
   logic [8:0]  received;
   logic [6:0]  kept;
   logic        trailer_error_q;
@@ -93,13 +96,18 @@ module link_rx (
   assign take     = s_tvalid && ready_q;
   assign s_tready = ready_q;
 
+  // A bad header takes the beats of its own event while it waits, and then
+  // the next header, so that every header reaches the alignment decision in
+  // the same cycle after the port whatever came before. Only this link's
+  // flops decide, to keep the decision off the skid's select path.
   always_comb begin
     case (state)
       DISCARD,
       HEADER,
-      TRACK_LOW:  consume = main_valid;
-      TRACK_HIGH: consume = main_valid && (main_last || !fifo_full);
-      default:    consume = 1'b0;
+      TRACK_LOW:   consume = main_valid;
+      HEADER_WAIT: consume = main_valid && !header_good_q && !bad_pending;
+      TRACK_HIGH:  consume = main_valid && (main_last || !fifo_full);
+      default:     consume = 1'b0;
     endcase
   end
 
@@ -190,6 +198,8 @@ module link_rx (
   assign track_complete = high_beat && !main_last;
   assign track_push     = track_complete && track_crc_ok && !low_cut_q && !kept[6];
   assign low_trailer_ok = beat_crc_ok && (main_data[15:0] == header_event_q) && ({1'b0, main_data[23:16]} == received);
+  assign skip_beat      = (state == HEADER_WAIT) && consume && !header_last_q;
+  assign next_header    = (state == HEADER_WAIT) && consume && header_last_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -219,7 +229,9 @@ module link_rx (
             end else begin
               state <= TRACK_LOW;
             end
-          end else if (header_discard && header_last_q) begin
+          end else if (bad_pending || next_header) begin
+            state <= HEADER_WAIT;
+          end else if (header_discard && (header_last_q || (skip_beat && main_last))) begin
             state <= HEADER;
           end else if (header_discard) begin
             state <= DISCARD;
@@ -258,12 +270,26 @@ module link_rx (
     end
   end
 
-  // Hold the header and the low beat
+  // Keep a bad header's decision due while the next header waits behind it
   always_ff @(posedge clk) begin
-    if ((state == HEADER) && consume) begin
+    if (!rst_n) begin
+      bad_pending <= 1'b0;
+    end else if (next_header) begin
+      bad_pending <= !header_discard;
+    end else if (header_discard) begin
+      bad_pending <= 1'b0;
+    end
+  end
+
+  // Hold the header and the low beat. A bad header's last flag also marks
+  // the end of its event once the trailer is skipped.
+  always_ff @(posedge clk) begin
+    if (((state == HEADER) && consume) || next_header) begin
       header_event_q <= main_data[15:0];
       header_good_q  <= beat_crc_ok;
       header_last_q  <= main_last;
+    end else if (skip_beat) begin
+      header_last_q <= main_last;
     end
     if ((state == TRACK_LOW) && consume && !main_last) begin
       low_fields <= main_data[59:0];
@@ -274,7 +300,7 @@ module link_rx (
 
   assign header_pending = (state == HEADER_WAIT);
   assign header_event   = header_event_q;
-  assign header_good    = header_good_q;
+  assign header_good    = header_good_q && !bad_pending;
 
   assign part_done  = (state == TRAILER);
   assign part_error = trailer_error_q;

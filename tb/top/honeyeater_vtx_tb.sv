@@ -49,6 +49,8 @@ module honeyeater_vtx_tb;
 
   real         clk_period;
   string       test;
+  string       runs [4];
+  int          run_count;
   string       case_root;
   int          seed;
   int          errors;
@@ -1061,6 +1063,104 @@ module honeyeater_vtx_tb;
     check_counters(case_root);
   endtask
 
+  // First event after rst_n, one case per cycle of link 3's header against
+  // link 0's bad headers
+  localparam int FIRST_EVENT_CASES = 8;
+
+  function automatic string first_event_case(input int index);
+    case (index)
+      0:       return "two_before";
+      1:       return "one_before";
+      2:       return "same_cycle";
+      3:       return "one_after";
+      4:       return "two_after";
+      5:       return "tie_ahead";
+      6:       return "tie_clean";
+      default: return "tie_tlast";
+    endcase
+  endfunction
+
+  // Each case starts after its own rst_n. The links start together, so
+  // every beat reaches its port in the cycle that its idle counts give.
+  task automatic test_first_event();
+    string dir;
+    int first;
+    int skipped;
+    int number;
+    int flags;
+    int vertices;
+    int tracks;
+    logic [63:0] beat;
+    logic [31:0] data;
+    logic [31:0] header_errors [4];
+    logic [31:0] discards [4];
+    logic error;
+
+    dir = {case_root, "/", first_event_case(0)};
+    $display("bench: loading tables from %s", dir);
+    apb_write(ADDR_CTRL, 32'h0);
+    load_table({dir, "/sincos.hex"}, ADDR_SINCOS);
+    load_table({dir, "/recip.hex"}, ADDR_RECIP);
+
+    for (int i = 0; i < FIRST_EVENT_CASES; i++) begin
+      dir = {case_root, "/", first_event_case(i)};
+      $display("bench: rst_n, then %s", dir);
+      pulse_core_reset();
+      restore_after_core_reset(dir);
+      first = u_receiver.events_received;
+      skipped = u_receiver.skipped;
+      start_traffic(dir, 0);
+      finish_traffic(20000);
+      wait_idle();
+      check_event_counter();
+      check_counters(dir);
+
+      // Check that the first event listed is the first to come out
+      if (u_receiver.events_received == first) begin
+        fail($sformatf("%s: no event came out", dir));
+      end
+      else if (u_receiver.received_event[first] != u_receiver.event_number[0] || u_receiver.skipped != skipped) begin
+        fail($sformatf("%s: first event 0x%04h came out, expected 0x%04h", dir,
+                       u_receiver.received_event[first], u_receiver.event_number[0]));
+      end
+
+      // Report the first event and the counters of its rules
+      beat = u_receiver.received[u_receiver.received_start[first]];
+      number = u_receiver.received_event[first];
+      flags = u_receiver.received_flags[first];
+      vertices = (u_receiver.received_length[first] - 1) / 2;
+      tracks = (vertices > 0) ? int'(beat[52:48]) : 0;
+      for (int l = 0; l < 4; l++) begin
+        u_apb.read_word(12'h090 + 12'(4 * l), data, error);
+        header_errors[l] = data;
+        u_apb.read_word(12'h080 + 12'(4 * l), data, error);
+        discards[l] = data;
+      end
+      $display("bench: %s: first event 0x%04h, link flags %04b, %0d vertices, %0d tracks in the first",
+               first_event_case(i), number[15:0], flags[3:0], vertices, tracks);
+      $display("bench: %s: HDR_ERR %0d %0d %0d %0d, DISCARD %0d %0d %0d %0d", first_event_case(i),
+               header_errors[0], header_errors[1], header_errors[2], header_errors[3],
+               discards[0], discards[1], discards[2], discards[3]);
+    end
+  endtask
+
+  // Split +test at commas into runs that follow each other
+  function automatic void split_runs();
+    int start;
+
+    run_count = 0;
+    start = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        if (run_count < 4) begin
+          runs[run_count] = test.substr(start, i - 1);
+        end
+        run_count++;
+        start = i + 1;
+      end
+    end
+  endfunction
+
   // Initial state and run selection
   initial begin
     errors = 0;
@@ -1085,7 +1185,7 @@ module honeyeater_vtx_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    case_root = {"tests/cases/top/", test};
+    split_runs();
     $display("bench: test %s, clk period %.4f ns, seed %0d", test, clk_period, seed);
   end
 
@@ -1116,46 +1216,62 @@ module honeyeater_vtx_tb;
     join
     repeat (8) @(posedge clk);
 
-    // Select the run. An if chain, because Icarus compares strings in a case
+    // Run each test in turn, a later one after an rst_n of its own. An if
+    // chain selects the run, because Icarus compares strings in a case
     // statement by their widths.
-    if (test == "workload") begin
-      test_workload();
+    if (run_count > 4) begin
+      fail($sformatf("+test names %0d runs, at most 4", run_count));
+      run_count = 0;
     end
-    else if (test == "full_rate") begin
-      test_full_rate();
-    end
-    else if (test == "order") begin
-      test_order();
-    end
-    else if (test == "edges") begin
-      test_generic(1);
-    end
-    else if (test == "select") begin
-      test_generic(0);
-    end
-    else if (test == "errors") begin
-      test_generic(1);
-    end
-    else if (test == "align") begin
-      test_generic(2);
-    end
-    else if (test == "backpressure") begin
-      test_backpressure();
-    end
-    else if (test == "apb") begin
-      test_apb();
-    end
-    else if (test == "reset_core") begin
-      test_reset_core();
-    end
-    else if (test == "reset_apb") begin
-      test_reset_apb();
-    end
-    else if (test == "reset_both") begin
-      test_reset_both();
-    end
-    else begin
-      fail($sformatf("unknown test %s", test));
+    for (int r = 0; r < run_count; r++) begin
+      case_root = {"tests/cases/top/", runs[r]};
+      if (r > 0) begin
+        $display("bench: rst_n before run %s", runs[r]);
+        pulse_core_reset();
+        quiet_check = 1'b1;
+      end
+      if (runs[r] == "workload") begin
+        test_workload();
+      end
+      else if (runs[r] == "full_rate") begin
+        test_full_rate();
+      end
+      else if (runs[r] == "order") begin
+        test_order();
+      end
+      else if (runs[r] == "edges") begin
+        test_generic(1);
+      end
+      else if (runs[r] == "select") begin
+        test_generic(0);
+      end
+      else if (runs[r] == "errors") begin
+        test_generic(1);
+      end
+      else if (runs[r] == "align") begin
+        test_generic(2);
+      end
+      else if (runs[r] == "backpressure") begin
+        test_backpressure();
+      end
+      else if (runs[r] == "apb") begin
+        test_apb();
+      end
+      else if (runs[r] == "reset_core") begin
+        test_reset_core();
+      end
+      else if (runs[r] == "reset_apb") begin
+        test_reset_apb();
+      end
+      else if (runs[r] == "reset_both") begin
+        test_reset_both();
+      end
+      else if (runs[r] == "first_event") begin
+        test_first_event();
+      end
+      else begin
+        fail($sformatf("unknown test %s", runs[r]));
+      end
     end
 
     errors += u_apb.errors + u_receiver.errors;
