@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in
 it. They worked concrete cases through it and reported only the faults that
-they could show with a failing case. R1 to R12 are their findings. R13 to R17
+they could show with a failing case. R1 to R12 are their findings. R13 to R18
 were found later in the rules for links, drain, collection and ranking, and
 their fixes are part of :doc:`interface`.
 
@@ -200,6 +200,17 @@ model" passed at commit b6d27cd.
        16 vertices that are sent and gives their output order.
      - top ``+test=workload`` (every event has more than 16 candidates, and
        the 16th and 17th have the same number of tracks)
+     - Done
+   * - R18
+     - After ``rst_n``, a link that had discarded a bad header reached the
+       alignment decision one cycle later than after a plain discard phase,
+       so the first event could be opened or flagged by that lag rather than
+       by the cycle of each header at the port.
+     - Major
+     - A bad header waiting for the decision takes the beats of its own
+       event and then the next header, so every header reaches the decision
+       with the same lag (``link_rx``, commit 4a89c40).
+     - top ``+test=align,first_event`` (eight cases of the first event)
      - Done
 
 The plan left the scan port budgets in ``shift`` and the drivers of the clock

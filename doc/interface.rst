@@ -173,8 +173,10 @@ header in that cycle counts against the event just opened. After that, the
 open event number goes up by one each time an event closes. An event closes
 when every link has given its trailer for it, or is held ahead of it, or had
 a header error in it. A link that has given its part of the open event holds
-its next header until that event closes. It takes at most two more beats
-meanwhile, and it examines the header and those beats only then.
+its next header until that event closes, and it examines that header only
+then. After a good header it takes at most two more beats meanwhile. After a
+header whose CRC fails it also takes the rest of that header's event,
+unchecked, and the next header.
 
 Each link has a four-entry track FIFO. The event buffer takes one track per
 cycle from the four FIFOs in turn, so when all four links carry kept tracks,

@@ -5,10 +5,13 @@
 # the top together from the feed's tap near the middle of the die, and the
 # port registers lie at both ends of it: on the tenth pass's routed top,
 # link 0's input registers at the west end arrived about 85 ps after the
-# vertex stream's output registers at the east end. Each group of early
-# port registers on one leaf is moved onto a copy of its leaf buffer and
-# delayed by buffers there, until every port register of a clock arrives
-# within port_band ps of the latest.
+# vertex stream's output registers at the east end. Each early port
+# register's branch is delayed by buffers at the highest point of the
+# tree below which every register is early, so that the registers around
+# it move with it, until every port register of a clock arrives within
+# port_band ps of the latest. Delaying the port registers' leaves alone
+# put 208 ps of skew between the collector's read_in_flight and its
+# output staging, and the global route read -107.8 ps there.
 set port_band 40.0
 set port_pad_limit 6
 
@@ -52,33 +55,24 @@ proc port_registers {} {
   return $found
 }
 
-# Return each port register's arrival in ps at the loaded corner, as
+# Return every register's arrival in ps at the loaded corner, as
 # sign-off reads it, midway between early and late: {clock {instance ps}}
-proc port_arrivals {registers} {
+proc register_arrivals {} {
   estimate_parasitics -placement
   set arrivals {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    if {![dict exists $registers $clock]} {
-      continue
-    }
-    set wanted {}
-    foreach name [dict get $registers $clock] {
-      dict set wanted $name 1
-    }
     dict for {pin corners} $pins {
       set name [[sta::sta_to_db_inst [$pin instance]] getName]
-      if {[dict exists $wanted $name]} {
-        dict set arrivals $clock $name [expr {[lindex [dict values $corners] 0] * 1e12}]
-      }
+      dict set arrivals $clock $name [expr {[lindex [dict values $corners] 0] * 1e12}]
     }
   }
   return $arrivals
 }
 
 # Print the spread of each clock's port registers
-proc report_port_spread {arrivals label} {
-  dict for {clock times} $arrivals {
-    set values [dict values $times]
+proc report_port_spread {registers arrivals label} {
+  dict for {clock names} $registers {
+    set values [lmap name $names {dict get $arrivals $clock $name}]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set worst 0.0
     foreach value $values {
@@ -89,104 +83,164 @@ proc report_port_spread {arrivals label} {
   }
 }
 
-set port_regs [port_registers]
-set arrivals [port_arrivals $port_regs]
-report_port_spread $arrivals "as built"
+# Return a tree buffer's or clock gate's clock input
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
 
-# Group the port registers of each clock by their leaf buffer
+# Return the registers below a tree buffer or clock gate
+proc registers_below {inst} {
+  global below
+  set name [$inst getName]
+  if {[info exists below($name)]} {
+    return $below($name)
+  }
+  set found {}
+  set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+  set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+  if {$net eq "NULL"} {
+    set below($name) {}
+    return {}
+  }
+  foreach iterm [net_loads $net] {
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      lappend found {*}[registers_below $load]
+    } elseif {[string match {*DF*} $master]} {
+      lappend found [$load getName]
+    }
+  }
+  set below($name) $found
+  return $found
+}
+
+# Return the buffer or clock gate that drives a register's or a buffer's
+# clock input, or "" at the clock port, the feed and its tap
+proc clock_parent {iterm} {
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getBTermCount] > 0} {
+    return ""
+  }
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    return ""
+  }
+  set driver [$output getInst]
+  set master [[$driver getMaster] getName]
+  if {![string match BUF* $master] && ![string match ICG* $master]} {
+    return ""
+  }
+  if {[string match feed* [$driver getName]] || [string match relay* [$driver getName]]} {
+    return ""
+  }
+  return $driver
+}
+
+# Return the latest arrival below a tree node, and its earliest port
+# register: {latest earliest_port}
+proc branch_span {inst clock arrivals ports} {
+  set latest -1e9
+  set earliest 1e9
+  foreach name [registers_below $inst] {
+    if {![dict exists $arrivals $clock $name]} {
+      continue
+    }
+    set time [dict get $arrivals $clock $name]
+    set latest [expr {max($latest, $time)}]
+    if {[dict exists $ports $name]} {
+      set earliest [expr {min($earliest, $time)}]
+    }
+  }
+  return [list $latest $earliest]
+}
+
 set block [ord::get_db_block]
-set port_leaves {}
-dict for {clock times} $arrivals {
-  dict for {name time} $times {
-    set iterm [[$block findInst $name] findITerm CLK]
-    set output [[$iterm getNet] getFirstOutput]
-    if {$output eq "NULL"} {
-      puts "cts: $name hangs on the clock port's net, left as built"
-      continue
-    }
-    set driver [$output getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} {
-      puts "cts: $name hangs on [$driver getName] ([[$driver getMaster] getName]), left as built"
-      continue
-    }
-    dict lappend port_leaves [$driver getName] $name
-    dict set leaf_clock [$driver getName] $clock
-  }
-}
-puts "cts: [dict size $port_leaves] port register leaves"
+set port_regs [port_registers]
+set arrivals [register_arrivals]
+report_port_spread $port_regs $arrivals "as built"
 
-# Take each early leaf's port registers onto a copy of its buffer where
-# the leaf also clocks other registers, so that the delay below reaches
-# them alone
+# Find the branch heads: from each early port register, climb the tree
+# while every register below stays early
+set heads {}
 set latest {}
-dict for {clock times} $arrivals {
-  dict set latest $clock [tcl::mathfunc::max {*}[dict values $times]]
-}
-set port_leaf_copies 0
-foreach leaf [dict keys $port_leaves] {
-  set names [dict get $port_leaves $leaf]
-  set clock [dict get $leaf_clock $leaf]
-  set earliest [tcl::mathfunc::min {*}[lmap name $names {dict get $arrivals $clock $name}]]
-  if {$earliest >= [dict get $latest $clock] - $port_band} {
-    continue
+dict for {clock names} $port_regs {
+  set ports {}
+  foreach name $names {
+    dict set ports $name 1
   }
-  set driver [$block findInst $leaf]
-  set iterms [lmap name $names {[$block findInst $name] findITerm CLK}]
-  if {[llength [net_loads [[$driver findITerm Y] getNet]]] > [llength $iterms]} {
-    set driver [copy_leaf_buffer $driver $iterms port_leaf_[incr port_leaf_copies]]
-    dict unset port_leaves $leaf
-    dict set port_leaves [$driver getName] $names
-    dict set leaf_clock [$driver getName] $clock
+  dict set port_sets $clock $ports
+  set port_latest [tcl::mathfunc::max {*}[lmap name $names {dict get $arrivals $clock $name}]]
+  dict set latest $clock $port_latest
+  set limit [expr {$port_latest - $port_band}]
+  foreach name $names {
+    if {[dict get $arrivals $clock $name] >= $limit} {
+      continue
+    }
+    set head ""
+    set node [clock_parent [[$block findInst $name] findITerm CLK]]
+    while {$node ne "" && [lindex [branch_span $node $clock $arrivals $ports] 0] < $limit} {
+      set head $node
+      set node [clock_parent [clock_input $node]]
+    }
+    if {$head eq ""} {
+      puts "cts: $name at [format %.1f [dict get $arrivals $clock $name]] ps shares its leaf with a late register, left as built"
+      continue
+    }
+    dict set heads [$head getName] $clock
   }
 }
+puts "cts: [dict size $heads] early branches"
 
-# Delay each early leaf by buffers at its input, toward port_band ps
-# below the latest port register as built, never past it. The first
-# round counts a buffer at port_first_step ps, more than a buffer gives
-# on a short leaf net, and later rounds measure the step from the leaf's
-# own change.
+# Delay each early branch toward port_band ps below the latest port
+# register as built, never past it. The first round counts a buffer at
+# port_first_step ps, more than a buffer gives on a short net, and later
+# rounds measure the step from the branch's own change.
 set port_first_step 25.0
 set port_pads 0
 set pads_of {}
 set previous {}
 for {set round 0} {$round < 4} {incr round} {
-  set arrivals [port_arrivals $port_regs]
+  if {$round > 0} {
+    set arrivals [register_arrivals]
+  }
   set added 0
-  foreach leaf [dict keys $port_leaves] {
-    set names [dict get $port_leaves $leaf]
-    set clock [dict get $leaf_clock $leaf]
-    set times [lmap name $names {dict get $arrivals $clock $name}]
-    set earliest [tcl::mathfunc::min {*}$times]
-    set leaf_latest [tcl::mathfunc::max {*}$times]
+  dict for {head clock} $heads {
+    set inst [$block findInst $head]
+    lassign [branch_span $inst $clock $arrivals [dict get $port_sets $clock]] branch_latest earliest
     set behind [expr {[dict get $latest $clock] - $port_band - $earliest}]
     set step $port_first_step
-    if {[dict exists $previous $leaf]} {
-      lassign [dict get $previous $leaf] last_earliest last_count
+    if {[dict exists $previous $head]} {
+      lassign [dict get $previous $head] last_earliest last_count
       if {$last_count > 0 && $earliest - $last_earliest > 1.0} {
         set step [expr {($earliest - $last_earliest) / $last_count}]
       }
     }
-    dict set previous $leaf [list $earliest 0]
-    set total [expr {[dict exists $pads_of $leaf] ? [dict get $pads_of $leaf] : 0}]
-    set room [expr {int(([dict get $latest $clock] - $leaf_latest) / $step)}]
+    dict set previous $head [list $earliest 0]
+    set total [expr {[dict exists $pads_of $head] ? [dict get $pads_of $head] : 0}]
+    set room [expr {int(([dict get $latest $clock] - $branch_latest) / $step)}]
     set count [expr {$behind > 0 ? min(int(round($behind / $step)), $port_pad_limit - $total, $room) : 0}]
     if {$count < 1} {
       continue
     }
-    lassign [[$block findInst $leaf] getLocation] x y
+    set pin [clock_input $inst]
+    lassign [$inst getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
       set name port_clkbuf_[incr port_pads]
-      insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $leaf/A] \
+      insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $head/[[$pin getMTerm] getName]] \
         -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
     }
-    dict set pads_of $leaf [expr {$total + $count}]
-    dict set previous $leaf [list $earliest $count]
-    puts [format "cts: round %d, %s leaf %s from %.1f ps, %.1f ps early, %d buffers of %.1f ps" \
-      $round $clock $leaf $earliest $behind $count $step]
+    dict set pads_of $head [expr {$total + $count}]
+    dict set previous $head [list $earliest $count]
+    puts [format "cts: round %d, %s branch %s (%d registers) from %.1f to %.1f ps, %.1f ps early, %d buffers of %.1f ps" \
+      $round $clock $head [llength [registers_below $inst]] $earliest $branch_latest $behind $count $step]
     incr added $count
   }
   if {!$added} {
     break
   }
 }
-report_port_spread [port_arrivals $port_regs] "after $port_pads delay buffers on $port_leaf_copies split leaves"
+report_port_spread $port_regs [register_arrivals] "after $port_pads delay buffers"
