@@ -72,6 +72,11 @@ Run                     Commit  Level           Stage     WNS (ps)  TNS (ps) Hol
 :doc:`tenth-pass`       6d72d02 top             routed    -32.7     -3,943   +2.4    0        0       -
 :doc:`tenth-pass`       4bb2f10 top             routed    +5.7      0        +5.2    0        0       -
 :doc:`tenth-pass`       4bb2f10 top             sign-off  +3.2      0        +4.0    0        0       -
+:doc:`eleventh-pass`    89769e2 engine          routed    +0.2      0        +7.2    0        0       -
+:doc:`eleventh-pass`    89769e2 engine          sign-off  +0.2      0        +7.2    0        0       -
+:doc:`eleventh-pass`    4a89c40 top             glob. rt. -107.8    -23,031  -37.4   0        not run -
+:doc:`eleventh-pass`    4a89c40 top             det. rt.  -60.1     -7,689   -47.7   0        0       -
+:doc:`eleventh-pass`    4a89c40 top             routed    -20.2     -43.8    +3.1    0        0       -
 ======================= ======= =============== ========= ========= ======== ======= ======== ======= ===============
 
 Sign-off rows are the sign-off command's figures on the routed layout,
@@ -122,6 +127,10 @@ which changed only the last fixes stage: that stage's own reading after
 its route (hold with the engines' arcs derated to 0.90), and the
 sign-off run (hold on the views, worst of SS, TT and FF), which failed
 on the port skew at SS alone.
+The eleventh-pass rows are a new build of both levels from synthesis: the
+engine with the flow of the named commit, and the top on that engine's
+views with commit 4a89c40; the top's routed row is the last fixes stage's
+own reading, with the engines' arcs at 0.90 on the early side.
 
 The engine row of commit a999a44
 was placed with a working copy of ``flow/vtx_engine/floorplan.tcl`` that

@@ -15,31 +15,27 @@ The placed quadrant engine (run of the files of commit 568796d): one chi-square 
 its two vertex stores and reciprocal table, and the three track stores on the
 south edge, with every port on the north edge.
 
-**Status: not signed off.** The RTL is frozen. Both levels have every
-stage from synthesis to GDS, built by the committed flow in one clean
-clone (`runs/sixth-pass.rst` to `runs/tenth-pass.rst`). The engine is
-signed off (SIGNOFF PASS, clean clone of commit 533dcad, sixth pass;
-judged again on its GDS streamed anew in the tenth pass). The top of the
-tenth pass (clean clone of commit 6d72d02, its last fixes stage run on
-commit 4bb2f10) passes every sign-off check but one: setup +3.2 ps at
-SS, hold +14.2 ps at SS, +15.1 ps at TT and +4.0 ps at FF in both
-modes, IR drop 0.58% against its 1.0% share, DRC, LVS and routing clean.
-Sign-off reads SIGNOFF FAIL honeyeater_vtx on the clocks group alone:
-the top's port registers spread 55.6 ps from their mean at SS against
-51.98 ps (38 of 602 over), where the ninth pass's tree read 26.1 ps.
-That item now stands in `signoff/pending`. The project's own checks on
-the same layout pass, the clock skew across the engine pins included
-(52.9 to 107.1 ps into the engines at SS against 109.6 ps, where the
-ninth pass read up to 272.8 ps), except the top's cell count after
-synthesis (36,854 against the planned ceiling of 32,000). What each
-level misses stands in `signoff/pending`.
+**Status: not signed off.** The eleventh pass (`runs/eleventh-pass.rst`)
+built both levels from synthesis on a new machine. The engine is signed
+off there (SIGNOFF PASS, flow of commit 89769e2: setup +0.2 ps at SS,
+hold +7.2 ps at FF, the scan ports' 7.0 ns budgets met), and its
+hand-off constraints stand alone and give the flow's slack at every
+port. The top of that pass (commit 4a89c40, with the first-event mend
+of `link_rx` and the tree stage's port-register delays) was routed to
+its final database but misses setup by 20.2 ps at four clock-gate
+enables of the links' track FIFOs, so it was not signed off. The last
+sign-off of a top is the tenth pass's (commit 4bb2f10, before the RTL
+change and the new scan budgets): every check but the port skew at SS
+(55.6 ps against 51.98 ps) passed. What each level misses stands in
+`signoff/pending` and below.
 
 ## RTL freeze
 
-The RTL is frozen at the `rtl/` of commit ae9aa4c, which every run since
-commit 568796d has used. From here on an RTL change needs a reason from a
-report, a review or a failing test, and is listed in the design review
-table.
+The RTL was frozen at the `rtl/` of commit ae9aa4c. Since then one change
+has landed, with its reason in the design review table (R18): the
+first-event mend of `rtl/top/link_rx.sv` (commit 4a89c40), which the top
+testbench's `first_event` cases failed before. An RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
@@ -56,7 +52,7 @@ table.
 | Engine static IR drop | 1.5% of 2.5% | VDD 0.817%, VSS 0.675% (both passes) | same runs |
 | Engine DRC, LVS, routing, equivalence, gate-level bench, faults | clean | pass; 0 router violations | same runs |
 | Engine clock tree | the limits' | port registers within 13.6 ps of their mean; clock-pin slew 44.75 ps at TT against 60 ps (third pass: 13.5 ps, 47.5 ps) | same runs |
-| Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks pass; frozen, antenna, rebuilt and levels not applicable) in both | same runs |
+| Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks pass; frozen, antenna, rebuilt and levels not applicable) in both; again in the eleventh pass with the 7.0 ns scan budgets (29 pass, setup +0.2 ps, hold +7.2 ps) | same runs; eleventh pass: `signoff run --record`, flow of commit 89769e2 (`runs/eleventh-pass.rst`) |
 | Engine power on the workload | none | 48.8 mW (SRAM power estimated) | same run |
 | Top setup slack at SS, routed | at least 0 | +3.2 ps (`trk0_tvalid` into `g_link[0].u_link_rx.main_data[2]`) | `signoff run --record` on the tenth pass's clean clone of commit 6d72d02, its last fixes stage and later stages run on commit 4bb2f10 (`runs/tenth-pass.rst`) |
 | Top hold slack, routed | at least 0 | +14.2 ps at SS, +15.1 ps at TT, +4.0 ps at FF, both modes, on the engines' views; flat: +12.7 ps at SS, +4.0 ps at FF | same run; flat by `make own-checks` |
@@ -66,7 +62,7 @@ table.
 | Top clock tree | the limits' | clock-pin slew 34.2 ps at TT against 60 ps (pass); port registers 55.6 ps from their mean at SS against 51.98 ps, 38 of 602 over (open); 43.9 ps at TT and 38.5 ps at FF | same run |
 | Top slew | 0.32 ns | 0 pins over; worst 0.283 ns at SS (`_41954_/A2`) | same run |
 | Top power on the workload | none | 231.2 mW, each engine counted at 48.82 mW | same run |
-| Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (28 checks pass, clocks fails on the port skew at SS; frozen, antenna, rebuilt, faults and record not applicable) | same run |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (28 checks pass, clocks fails on the port skew at SS; frozen, antenna, rebuilt, faults and record not applicable). The eleventh pass's top (commit 4a89c40) was not signed off: its last fixes stage reads setup -20.2 ps | same run; eleventh pass's flow reading (`runs/eleventh-pass.rst`) |
 | Top clock skew across the engine pins | 109.6 ps (what the port budgets leave) | 52.9 to 107.1 ps into the engines at SS, 30.4 to 69.6 ps at FF; out of them 46.7 to 91.9 ps at SS, 43.9 to 86.0 ps at FF (pass) | `make own-checks`, same clone |
 | Engine cells | 27,000 estimate, 54,000 ceiling | 43,518 logic cells after synthesis (1.61 times the estimate) | CI run of commit 568796d |
 | Top cells (own logic) | 16,000 estimate, 32,000 ceiling | 36,854 logic cells after synthesis, over the ceiling (open) | CI run of commit 568796d |
@@ -95,7 +91,7 @@ a typical-only timing view. Each run is recorded in `runs/`.
 
 Closed:
 - The specification (`doc/`), the interface and datapath definitions, and
-  the design review table (R1 to R10 and R12 to R16 covered by named
+  the design review table (R1 to R10 and R12 to R18 covered by named
   runs; R11, the cell ceiling, recorded and open at the top).
 - The RTL of both levels, frozen, with `LANES` = 1 chosen from the first
   synthesis.
@@ -134,6 +130,17 @@ Closed:
   0.283 ns), clock-pin slew (34.2 ps at TT) and IR drop (0.58% against
   1.0%) pass in the tenth pass's sign-off, with DRC, LVS, routing,
   equivalence and the gate-level bench.
+- Hand-off constraints that stand alone: each level's per mode and corner,
+  with the port budgets folded in and the reference clock arrival
+  written as numbers from the final layout, read back from the view
+  folder by `make views` (engine, eleventh pass: every port slack within
+  0.004 ps of the flow's; the check was seen to fail on a changed budget
+  and on a `source` line). The top's were not written in that pass.
+- The scan port budgets in `shift` are the specification's, 4.5 ns
+  outside the top and 7.0 ns outside the engine; the engine meets them
+  in the eleventh pass's sign-off.
+- The first event after `rst_n` opens by the cycle of its header at the
+  port (commit 4a89c40, top bench run `first_event`, eight cases).
 - The hand-off views without a driving cell (commit d805997): the tenth
   pass's top was laid out on them, and its sign-off read them.
 - Hold out of the engines: the last fixes stage times the engines' arcs
@@ -160,16 +167,19 @@ Closed:
 Open:
 - The design is not signed off; `signoff/pending` lists every miss seen
   with its figure.
-- The top's port registers spread 55.6 ps from their mean at SS in the
-  tenth pass's sign-off, against 51.98 ps (38 of 602 over; 43.9 ps at TT
-  and 38.5 ps at FF pass). The register tree now starts at a tap of the
-  engines' feed near the middle of the die, and the tree builder
-  balances all of the top's registers together: link 0's input
-  registers at the west end arrived about 85 ps after the output
-  registers of `vtx_tdata` at the east end in a flat reading of the
-  sign-off's extraction. The ninth pass's tree, started at the clock
-  port, read 26.1 ps. The ECO stage's clock delays do not yet pull the
-  port registers together.
+- The top's port registers: the tenth pass's sign-off read 55.6 ps from
+  their mean at SS against 51.98 ps (pending). The eleventh pass's tree
+  stage delayed each early port register's leaf and took the spread at
+  the tree from 68.2 ps to 35.6 ps on placement estimates, but a
+  diagnostic session on its final layout (not a project check) read
+  49.5 ps at SS and 54.6 ps at FF, and the delays put 208 ps of skew
+  between neighbours in the collector (-107.8 ps at global route).
+  Commit bdff276 delays whole early branches instead; it has run to the
+  tree stage alone (36.0 ps at SS), and the balance is measured at SS
+  only.
+- The eleventh pass's top misses setup by 20.2 ps after its last fixes
+  stage (four clock-gate enables of the links' track FIFOs); not traced,
+  and not signed off. Its own checks, scan shift and views did not run.
 - The setup of the top rests on the threshold swaps: after the last
   hold repair's route the worst setup path read -32.7 ps in the tenth
   pass (-62.8 ps in the ninth), and the swaps moved 339 cells to the
@@ -251,7 +261,7 @@ Other targets:
 | `make engine` | `vtx_engine` from synthesis to GDS: floorplan, grid, placement, clock tree, repair, routing, ECO stage, last hold and slew repair on the routed wires, threshold swaps, last slew and hold fixes that keep the other wires, fill, stream, and its abstract (LEF, Liberty at SS, TT and FF) |
 | `make top` | The same for `honeyeater_vtx`, laid out on the routed engine's views and streamed with its GDS |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on both, then the own checks and simulations below; each stage's time goes to `build/LEVEL/stage_times.txt`. `SIGNOFF_FLAGS=--record` renews the levels' rows of `runs/signoff.csv` |
-| `make views` | Hand-off views of both levels under `build/views/` |
+| `make views` | Hand-off views of both levels under `build/views/` (`make views-engine`, `make views-top` for one), with standalone constraints per mode and corner, each read back from its folder |
 | `make own-checks` | Flat timing of both levels, clock arrivals at the engine pins, the IR-drop sum and the size targets on the final databases |
 | `make scan-shift` | Shift through every scan chain of both levels on the final netlists (`STAGE=place` for an earlier stage) |
 | `make fourstate` | Four-state Icarus run of both levels: no control output is unknown after reset |
