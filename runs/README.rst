@@ -77,6 +77,7 @@ Run                     Commit  Level           Stage     WNS (ps)  TNS (ps) Hol
 :doc:`eleventh-pass`    4a89c40 top             glob. rt. -107.8    -23,031  -37.4   0        not run -
 :doc:`eleventh-pass`    4a89c40 top             det. rt.  -60.1     -7,689   -47.7   0        0       -
 :doc:`eleventh-pass`    4a89c40 top             routed    -20.2     -43.8    +3.1    0        0       -
+:doc:`eleventh-pass`    bdff276 top             glob. rt. -81.3     -16,501  -43.6   0        not run -
 ======================= ======= =============== ========= ========= ======== ======= ======== ======= ===============
 
 Sign-off rows are the sign-off command's figures on the routed layout,

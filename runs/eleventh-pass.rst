@@ -105,6 +105,27 @@ alone, on a scratch copy of this pass's placed top::
   cts: round 0, clk branch clkbuf_1_1_0_clk (2514 registers) from 730.9 to 797.7 ps, 78.4 ps early, 2 buffers of 25.0 ps
   cts: after 17 delay buffers, clk port registers from 779.5 to 848.3 ps, mean 815.5 ps, at most 36.0 ps from it (605 registers)
 
+The same commit then ran in the real build from the tree to the global
+route (``make build/honeyeater_vtx/global_route.odb THREADS=6``, the
+same tree readings as the scratch run):
+
+============================ ============== ============== ==============
+Reading                      Leaf delays    Branch delays  Tenth pass
+                             (4a89c40)      (bdff276)
+============================ ============== ============== ==============
+delay buffers at the tree    45             17             none
+tree repair, WNS / TNS       -79.4 / -565.6 -42.8 / -171.7 -
+global route, WNS / TNS      -107.8 /       -81.3 /        -91.5 /
+                             -23,031        -16,501        -6,415
+global route, hold           -37.4          -43.6          -12.9
+============================ ============== ============== ==============
+
+The global route has no overflow (9.25% of the resources used). Its
+worst endpoints are clock-gate enables: ``u_router.g_pending[3]``'s
+output gate at -81.3 ps, two of link 0's track-FIFO gates at -54.5 ps and
+the collector's output gate at -54.1 ps (20 endpoints miss). The run was
+stopped there, at the end of the session.
+
 .. image:: images/honeyeater_vtx_final_eleventh.png
 
 The routed top of this pass (commit 4a89c40), every wire drawn.
@@ -114,7 +135,7 @@ Not run
 
 - The top's sign-off, its own checks, scan shift and views on this
   layout, because it misses setup by 20.2 ps.
-- The branch delays of commit bdff276 past the tree stage, and any
+- The branch delays of commit bdff276 past the global route, and any
   reading of them at FF.
 - The timing of the first-event mend by itself: its paths were not
   separated from the effect of the port-register delays.

@@ -174,9 +174,10 @@ Open:
   diagnostic session on its final layout (not a project check) read
   49.5 ps at SS and 54.6 ps at FF, and the delays put 208 ps of skew
   between neighbours in the collector (-107.8 ps at global route).
-  Commit bdff276 delays whole early branches instead; it has run to the
-  tree stage alone (36.0 ps at SS), and the balance is measured at SS
-  only.
+  Commit bdff276 delays whole early branches instead (36.0 ps at SS at
+  the tree); it has run to the global route alone (-81.3 ps, TNS
+  -16,501 ps, no overflow; the tenth pass read -91.5 ps and -6,415 ps),
+  and the balance is measured at SS only.
 - The eleventh pass's top misses setup by 20.2 ps after its last fixes
   stage (four clock-gate enables of the links' track FIFOs); not traced,
   and not signed off. Its own checks, scan shift and views did not run.
