@@ -29,8 +29,9 @@
 # none at 0.95 (a trial session on that top's threshold-swapped
 # database). Setup keeps the views as they are.
 
-# A level with no hold miss (on the derated arcs) and no pin over the
-# slew limit keeps the threshold swaps' database as it is, byte for byte.
+# A level with no hold miss (on the derated arcs), no pin over the slew
+# limit and no setup miss for its own fixes keeps the threshold swaps'
+# database as it is, byte for byte.
 
 source flow/lib/common.tcl
 source flow/lib/eco_procs.tcl
@@ -77,7 +78,11 @@ if {$resume eq ""} {
   set slew_violations [sta::max_slew_violation_count]
   puts [format "eco_fix: hold %.1f ps, %d pins over the slew limit" $hold $slew_violations]
   report_check_types -max_slew -violators
-  if {$hold >= 0 && $slew_violations == 0} {
+  # A level's own last fixes (flow/LEVEL/eco_fix.tcl) run where setup
+  # misses; a level without them keeps the stage as above
+  set level_fix_script [file join flow $::env(BLOCK) eco_fix.tcl]
+  set level_fix [expr {[file exists $level_fix_script] && [sta::worst_slack -max] < 0}]
+  if {$hold >= 0 && $slew_violations == 0 && !$level_fix} {
     file copy -force [file join $build_dir vt_swap.odb] [file join $build_dir eco_fix.odb]
     file mtime [file join $build_dir eco_fix.odb] [clock seconds]
     puts "eco_fix: kept the threshold swaps' database"
@@ -87,6 +92,9 @@ if {$resume eq ""} {
   note_layout
   global_route -start_incremental
   set locked [lock_placed_cells]
+  if {$level_fix} {
+    source $level_fix_script
+  }
   repair_design -slew_margin $slew_margin
   repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent 5
   unlock_cells $locked

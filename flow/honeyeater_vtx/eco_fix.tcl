@@ -1,0 +1,123 @@
+# Top's own last fixes, sourced by flow/lib/eco_fix.tcl where setup
+# misses, with every placed cell locked, ahead of its slew and hold repair
+
+# Clock gates whose enable still misses setup are clocked later by the
+# ECO stage's step (flow/honeyeater_vtx/eco.tcl), whose procedures are
+# read from that file alone, without its steps. On the twelfth pass's
+# top the threshold swaps left two of link 0's track-FIFO gates at -0.87
+# and -0.15 ps, gates that the ECO stage had found above its margin.
+set channel [open [file join flow $::env(BLOCK) eco.tcl]]
+set text [read $channel]
+close $channel
+set command ""
+set gate_procs 0
+foreach line [split $text "\n"] {
+  append command $line "\n"
+  if {[info complete $command]} {
+    if {[string match "proc *" $command]} {
+      eval $command
+      incr gate_procs
+    }
+    set command ""
+  }
+}
+if {[info commands delay_late_gates] eq ""} {
+  error "eco_fix: no delay_late_gates among the $gate_procs procedures of the ECO steps"
+}
+# The ECO stage's buffers hold the names gate_clkbuf_N; these take
+# fix_gate_clkbuf_N
+proc delay_late_gates [info args delay_late_gates] \
+  [string map {gate_clkbuf_ fix_gate_clkbuf_} [info body delay_late_gates]]
+
+# Hold buffers that a path missing setup no longer needs are taken out.
+# Hold repair at earlier stages timed the ports against reference
+# registers and clock trees that later stages moved, and on the twelfth
+# pass's top the path from trk0_tdata[60] to
+# g_link[0].u_link_rx.main_data[60] ran through 13 of them (about 380 ps
+# at SS) and missed setup by 0.46 ps after the gate delays above. A hold
+# buffer on the worst path to an endpoint under the setup target goes
+# where the hold slack through its output, less its delay at SS (the
+# larger of the two corners' delays), keeps the hold margin; each round
+# takes at most one a path, the one with the most hold to spare, and
+# reads the timing that the last one left.
+proc buffer_delay {inst} {
+  set name [get_full_name $inst]
+  set delay 0
+  foreach edge {rise fall} {
+    set delay [expr {max($delay, [get_property [get_pins $name/Y] arrival_max_$edge] -
+      [get_property [get_pins $name/A] arrival_max_$edge])}]
+  }
+  return $delay
+}
+proc remove_hold_buffer {db_inst} {
+  set input [[$db_inst findITerm A] getNet]
+  set output [[$db_inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $db_inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $db_inst
+  odb::dbNet_destroy $output
+}
+proc trim_hold_buffers {setup_target hold_margin rounds} {
+  set removed 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    # The paths' pins are read out first: a hold query reallocates the
+    # timer's paths, and a path read after one stopped the session
+    set found {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_target] {
+      set names {}
+      foreach pin [[$end path] pins] {
+        lappend names [get_full_name $pin]
+      }
+      lappend found [list [get_full_name [$end pin]] [$end slack] $names]
+    }
+    set chosen {}
+    foreach entry $found {
+      lassign $entry endpoint slack names
+      set best ""
+      set best_spare 0
+      foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [get_cells -of_objects $pin]
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {![string match hold* [$db_inst getName]] || ![string match BUF* [[$db_inst getMaster] getName]] ||
+            [[[$db_inst findITerm Y] getNet] getBTermCount] > 0} {
+          continue
+        }
+        set spare [expr {[get_property $pin slack_min] - [buffer_delay $inst] - $hold_margin}]
+        if {$spare >= 0 && ($best eq "" || $spare > $best_spare)} {
+          set best $db_inst
+          set best_spare $spare
+        }
+      }
+      if {$best ne ""} {
+        dict set chosen [$best getName] [list $best $endpoint $slack $best_spare]
+      }
+    }
+    if {![dict size $chosen]} {
+      break
+    }
+    dict for {name entry} $chosen {
+      lassign $entry db_inst endpoint slack spare
+      puts [format "eco: took %s out of the path to %s (setup %.1f ps), %.1f ps of hold to spare" \
+        $name $endpoint [expr {$slack * 1e12}] $spare]
+      remove_hold_buffer $db_inst
+      incr removed
+    }
+  }
+  puts [format "eco: took out %d hold buffers, setup now %.1f ps, hold %.1f ps" $removed \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+trim_hold_buffers 5 10 8
+set eco_changed_nets {}
+delay_late_gates $balance_buffer $balance_step 10 8
