@@ -78,6 +78,10 @@ Run                     Commit  Level           Stage     WNS (ps)  TNS (ps) Hol
 :doc:`eleventh-pass`    4a89c40 top             det. rt.  -60.1     -7,689   -47.7   0        0       -
 :doc:`eleventh-pass`    4a89c40 top             routed    -20.2     -43.8    +3.1    0        0       -
 :doc:`eleventh-pass`    bdff276 top             glob. rt. -81.3     -16,501  -43.6   0        not run -
+:doc:`twelfth-pass`     bdff276 top             det. rt.  -75.6     -8,144   -48.2   0        0       -
+:doc:`twelfth-pass`     e2a6f3d top             routed    -12.5     -486.9   -9.7    0        0       -
+:doc:`twelfth-pass`     e2a6f3d top             routed    -0.9      -1.0     +0.2    0        0       -
+:doc:`twelfth-pass`     1145173 top             routed    +3.9      0        +1.8    0        0       -
 ======================= ======= =============== ========= ========= ======== ======= ======== ======= ===============
 
 Sign-off rows are the sign-off command's figures on the routed layout,
@@ -132,6 +136,12 @@ The eleventh-pass rows are a new build of both levels from synthesis: the
 engine with the flow of the named commit, and the top on that engine's
 views with commit 4a89c40; the top's routed row is the last fixes stage's
 own reading, with the engines' arcs at 0.90 on the early side.
+The twelfth-pass rows take the top of the eleventh pass's build on from
+its global route (commit bdff276): the detailed route of that commit,
+the ECO stage's own reading after its route (commit e2a6f3d), the last
+fixes stage of e2a6f3d (which kept the threshold swaps' database) and
+of commit 1145173, each the stage's own reading (hold with the engines'
+arcs at 0.90 on the early side).
 
 The engine row of commit a999a44
 was placed with a working copy of ``flow/vtx_engine/floorplan.tcl`` that

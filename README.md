@@ -15,19 +15,18 @@ The placed quadrant engine (run of the files of commit 568796d): one chi-square 
 its two vertex stores and reciprocal table, and the three track stores on the
 south edge, with every port on the north edge.
 
-**Status: not signed off.** The eleventh pass (`runs/eleventh-pass.rst`)
-built both levels from synthesis on a new machine. The engine is signed
-off there (SIGNOFF PASS, flow of commit 89769e2: setup +0.2 ps at SS,
-hold +7.2 ps at FF, the scan ports' 7.0 ns budgets met), and its
-hand-off constraints stand alone and give the flow's slack at every
-port. The top of that pass (commit 4a89c40, with the first-event mend
-of `link_rx` and the tree stage's port-register delays) was routed to
-its final database but misses setup by 20.2 ps at four clock-gate
-enables of the links' track FIFOs, so it was not signed off. The last
-sign-off of a top is the tenth pass's (commit 4bb2f10, before the RTL
-change and the new scan budgets): every check but the port skew at SS
-(55.6 ps against 51.98 ps) passed. What each level misses stands in
-`signoff/pending` and below.
+**Status: not signed off.** The engine is signed off (SIGNOFF PASS,
+eleventh pass, flow of commit 89769e2: setup +0.2 ps at SS, hold +7.2 ps
+at FF, the scan ports' 7.0 ns budgets met). The top of the twelfth pass
+(`runs/twelfth-pass.rst`, commit 1145173, on the first-event mend and
+the 4.5 ns scan budgets) passes every sign-off check but one: setup
++3.4 ps at SS, hold +1.85 ps at FF, DRC, LVS, IR drop, slew and the
+scan budgets pass, and the clock check fails because 3 or 4 of its 602
+port registers lie 55.6 to 56.7 ps from their mean at SS, TT and FF,
+against 51.98 ps (SIGNOFF FAIL; the three corners are in
+`signoff/pending`). Both levels' standalone hand-off constraints read
+back within 0.006 ps of the flow's port slacks. What each level misses
+stands in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -54,35 +53,34 @@ reason from a report, a review or a failing test.
 | Engine clock tree | the limits' | port registers within 13.6 ps of their mean; clock-pin slew 44.75 ps at TT against 60 ps (third pass: 13.5 ps, 47.5 ps) | same runs |
 | Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks pass; frozen, antenna, rebuilt and levels not applicable) in both; again in the eleventh pass with the 7.0 ns scan budgets (29 pass, setup +0.2 ps, hold +7.2 ps) | same runs; eleventh pass: `signoff run --record`, flow of commit 89769e2 (`runs/eleventh-pass.rst`) |
 | Engine power on the workload | none | 48.8 mW (SRAM power estimated) | same run |
-| Top setup slack at SS, routed | at least 0 | +3.2 ps (`trk0_tvalid` into `g_link[0].u_link_rx.main_data[2]`) | `signoff run --record` on the tenth pass's clean clone of commit 6d72d02, its last fixes stage and later stages run on commit 4bb2f10 (`runs/tenth-pass.rst`) |
-| Top hold slack, routed | at least 0 | +14.2 ps at SS, +15.1 ps at TT, +4.0 ps at FF, both modes, on the engines' views; flat: +12.7 ps at SS, +4.0 ps at FF | same run; flat by `make own-checks` |
+| Top setup slack at SS, routed | at least 0 | +3.4 ps (`trk0_tdata[58]` into `g_link[0].u_link_rx.main_data[58]`) | `signoff run --record`, twelfth pass, build of commit 1145173 (`runs/twelfth-pass.rst`) |
+| Top hold slack, routed | at least 0 | +13.1 ps at SS, +7.6 ps at TT, +1.85 ps at FF, both modes, on the engines' views; flat timing not run on this layout (tenth pass: +12.7 ps at SS, +4.0 ps at FF) | same run; tenth pass's flat reading by `make own-checks` |
 | Top static IR drop | 1.0% of 2.5% | VDD 0.578%, VSS 0.558% | same run |
 | Top DRC | clean | pass; the deck ran on 276 of 1,377 windows | same run |
 | Top LVS, routing, RTL match, equivalence, gate-level bench, grid, mutants, parasitics, corners, macros | pass | pass | same run |
-| Top clock tree | the limits' | clock-pin slew 34.2 ps at TT against 60 ps (pass); port registers 55.6 ps from their mean at SS against 51.98 ps, 38 of 602 over (open); 43.9 ps at TT and 38.5 ps at FF | same run |
-| Top slew | 0.32 ns | 0 pins over; worst 0.283 ns at SS (`_41954_/A2`) | same run |
-| Top power on the workload | none | 231.2 mW, each engine counted at 48.82 mW | same run |
-| Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (28 checks pass, clocks fails on the port skew at SS; frozen, antenna, rebuilt, faults and record not applicable). The eleventh pass's top (commit 4a89c40) was not signed off: its last fixes stage reads setup -20.2 ps | same run; eleventh pass's flow reading (`runs/eleventh-pass.rst`) |
-| Top clock skew across the engine pins | 109.6 ps (what the port budgets leave) | 52.9 to 107.1 ps into the engines at SS, 30.4 to 69.6 ps at FF; out of them 46.7 to 91.9 ps at SS, 43.9 to 86.0 ps at FF (pass) | `make own-checks`, same clone |
+| Top clock tree | the limits' | clock-pin slew 33.4 ps at TT against 60 ps (pass); port registers 55.9 ps from their mean at SS (4 of 602 over), 55.6 ps at TT and 56.7 ps at FF (3 over each) against 51.98 ps (open) | same run |
+| Top slew | 0.32 ns | 0 pins over; worst 0.280 ns at SS (`u_router.g_pending[3].pending_word[127]/D`) | same run |
+| Top power on the workload | none | 231.5 mW, each engine counted at 48.82 mW | same run |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (28 checks pass, clocks fails on the port skew at SS, TT and FF; frozen, antenna, rebuilt, faults and record not applicable) | same run |
+| Top clock skew across the engine pins | 109.6 ps (what the port budgets leave) | 52.9 to 107.1 ps into the engines at SS, 30.4 to 69.6 ps at FF; out of them 46.7 to 91.9 ps at SS, 43.9 to 86.0 ps at FF (pass) | `make own-checks` on the tenth pass's clean clone; not run on the twelfth pass's layout |
 | Engine cells | 27,000 estimate, 54,000 ceiling | 43,518 logic cells after synthesis (1.61 times the estimate) | CI run of commit 568796d |
-| Top cells (own logic) | 16,000 estimate, 32,000 ceiling | 36,854 logic cells after synthesis, over the ceiling (open) | CI run of commit 568796d |
+| Top cells (own logic) | 16,000 estimate, 32,000 ceiling | 36,849 logic cells after synthesis, over the ceiling (open) | CI run of commit 1145173 |
 | Engine outline | about 1.6:1 | 160.5 x 100.4 um core, 164.9 x 104.8 um die | engine floorplan, commit 9a7b2ac |
 | Top outline | about 5:1, engines at most 12 um apart | 800.6 x 160.1 um core, 5.00:1, spine 55.4 um, 11.0 um between engines | top floorplan, commit 9a7b2ac |
 | Four-state simulation | no control output unknown after reset | passes at both levels | `make fourstate` in the clean `make signoff` clone (RTL frozen since ae9aa4c) |
-| Scan shift | every chain shifts | engine 4 x 1,247 flops (fourth pass) and the top's 20 chains of 91 to 2,962 flops pass (Verilator) | `make scan-shift` on the final netlists of the clean `make signoff` clone: engine and top of the fourth pass, 2,247 s; the top again on the seventh to tenth passes' final netlists (`SCAN_LEVELS=honeyeater_vtx`, `runs/tenth-pass.rst`) |
+| Scan shift | every chain shifts | engine 4 x 1,247 flops (fourth pass) and the top's 20 chains of 91 to 2,962 flops pass (Verilator) | `make scan-shift` on the final netlists of the clean `make signoff` clone: engine and top of the fourth pass, 2,247 s; the top again on the seventh to tenth passes' final netlists (`SCAN_LEVELS=honeyeater_vtx`, `runs/tenth-pass.rst`); not run on the twelfth pass's netlist |
 
 ![Routed quadrant engine](runs/images/vtx_engine_final_sixth.png)
 
 The signed-off quadrant engine of the sixth pass (clean clone of commit
 533dcad), with every wire drawn.
 
-![Routed top](runs/images/honeyeater_vtx_final_tenth.png)
+![Routed top](runs/images/honeyeater_vtx_final_twelfth.png)
 
-The routed top of the tenth pass, as sign-off read it (clean clone of
-commit 6d72d02, its last fixes stage and later stages on commit
-4bb2f10, on the sixth pass's engine): the four engines (as their
-abstracts) in a row on the south edge, the event buffers and sine table at the west end, the candidate
-list at the east end, and the spine above the engines.
+The routed top of the twelfth pass (build of commit 1145173, on the
+eleventh pass's engine): the four engines (as their abstracts) in a row
+on the south edge, the event buffers and sine table at the west end, the
+candidate list at the east end, and the spine above the engines.
 
 Figures that rest on the SRAM models are estimates, because every macro has
 a typical-only timing view. Each run is recorded in `runs/`.
@@ -125,20 +123,27 @@ Closed:
   slew 47.5 ps at TT, IR drop 0.817%, DRC 0 and LVS clean; and again,
   built from synthesis by the committed flow, in a clean clone of commit
   533dcad (sixth pass): setup +0.21 ps, hold +7.2 ps at FF, 44.75 ps.
-- The top's setup (+3.2 ps at SS), hold at SS, TT and FF in both modes
-  (+14.2, +15.1 and +4.0 ps on the engines' views), slew (worst
-  0.283 ns), clock-pin slew (34.2 ps at TT) and IR drop (0.58% against
-  1.0%) pass in the tenth pass's sign-off, with DRC, LVS, routing,
-  equivalence and the gate-level bench.
+- The top's setup (+3.4 ps at SS), hold at SS, TT and FF in both modes
+  (+13.1, +7.6 and +1.85 ps on the engines' views), the scan ports'
+  4.5 ns budgets in `shift`, slew (worst 0.280 ns), clock-pin slew
+  (33.4 ps at TT) and IR drop (0.58% against 1.0%) pass in the twelfth
+  pass's sign-off (commit 1145173), with DRC, LVS, routing, equivalence,
+  the gate-level bench, mutants and coverage.
+- Clock gates clocked later where their enable misses setup (the top's
+  ECO and last fixes stages), with their registers, where the paths that
+  those registers start have room and no port register lies below; and
+  surplus hold buffers taken off setup paths in the last fixes stage
+  (commits e2a6f3d and 1145173, `runs/twelfth-pass.rst`).
 - Hand-off constraints that stand alone: each level's per mode and corner,
   with the port budgets folded in and the reference clock arrival
   written as numbers from the final layout, read back from the view
   folder by `make views` (engine, eleventh pass: every port slack within
   0.004 ps of the flow's; the check was seen to fail on a changed budget
-  and on a `source` line). The top's were not written in that pass.
+  and on a `source` line; top, twelfth pass: within 0.006 ps at 854
+  port slacks in `func` and 802 in `shift`).
 - The scan port budgets in `shift` are the specification's, 4.5 ns
   outside the top and 7.0 ns outside the engine; the engine meets them
-  in the eleventh pass's sign-off.
+  in the eleventh pass's sign-off and the top in the twelfth.
 - The first event after `rst_n` opens by the cycle of its header at the
   port (commit 4a89c40, top bench run `first_event`, eight cases).
 - The hand-off views without a driving cell (commit d805997): the tenth
@@ -167,26 +172,29 @@ Closed:
 Open:
 - The design is not signed off; `signoff/pending` lists every miss seen
   with its figure.
-- The top's port registers: the tenth pass's sign-off read 55.6 ps from
-  their mean at SS against 51.98 ps (pending). The eleventh pass's tree
-  stage delayed each early port register's leaf and took the spread at
-  the tree from 68.2 ps to 35.6 ps on placement estimates, but a
-  diagnostic session on its final layout (not a project check) read
-  49.5 ps at SS and 54.6 ps at FF, and the delays put 208 ps of skew
-  between neighbours in the collector (-107.8 ps at global route).
-  Commit bdff276 delays whole early branches instead (36.0 ps at SS at
-  the tree); it has run to the global route alone (-81.3 ps, TNS
-  -16,501 ps, no overflow; the tenth pass read -91.5 ps and -6,415 ps),
-  and the balance is measured at SS only.
-- The eleventh pass's top misses setup by 20.2 ps after its last fixes
-  stage (four clock-gate enables of the links' track FIFOs); not traced,
-  and not signed off. Its own checks, scan shift and views did not run.
-- The setup of the top rests on the threshold swaps: after the last
-  hold repair's route the worst setup path read -32.7 ps in the tenth
-  pass (-62.8 ps in the ninth), and the swaps moved 339 cells to the
-  fastest flavour (+5.7 ps); sign-off read +3.2 ps. In the seventh
-  pass the ECO's route had left `u_collector.pick_engine[0]` at
-  -54.4 ps, its capture clock 164 ps before its launch clock.
+- The top's port registers (pending at SS, TT and FF): the twelfth
+  pass's sign-off read 55.9, 55.6 and 56.7 ps from their mean against
+  51.98 ps, with 4, 3 and 3 of 602 registers over (tenth pass: 55.6 ps at
+  SS, 38 over). The tree stage balances them at SS on placement
+  estimates (36.0 ps at the tree); later stages move single leaves:
+  `vtx_tlast` and two collector registers sit on a leaf copy of 137.8 ps
+  at SS, and `g_link[2].u_link_rx.main_valid` behind one of the tree
+  stage's delay buffers. Clocking that leaf earlier costs the
+  `vtx_tready` paths (+12.6 ps), which run through hold buffers with
+  129 to 161 ps of hold to spare; no stage yet does both
+  (`runs/twelfth-pass.rst`).
+- The top's setup rests on the threshold swaps (-47.3 ps before them,
+  -0.9 ps after, in the twelfth pass) and on the last fixes stage's gate
+  delays and hold-buffer removal (+3.9 ps). Hold repair of the earlier
+  stages leaves long chains of hold buffers on the port paths (13 on
+  `trk0_tdata[60]`'s path), sized against reference registers and trees
+  that later stages move.
+- The engine's last fixes stage reads `flow/lib/eco_fix.tcl`, which
+  commit 1145173 changed without changing what the engine's stage does
+  (it has no fixes of its own); it was not run again, so `make engine`
+  would run it and the engine's later stages again.
+- The top's own checks (flat timing, clock arrivals at the engine pins)
+  and scan shift did not run on the twelfth pass's layout.
 - The engines' hold margin at the top rests on one derate (0.90),
   calibrated on two paths of the eighth pass (-13.9 ps and -10.7 ps in
   the stage's timing against -14.4 ps and -10.2 ps flat); the other
@@ -206,8 +214,8 @@ Open:
   format, for the top's last hold repair in the ninth), so those stages
   kept their databases (`runs/eighth-pass.rst`, `runs/ninth-pass.rst`).
   A clean `make signoff` of the present commit would run them again.
-- The top's own logic is over the planned cell ceiling (36,854 logic
-  cells after synthesis against 32,000).
+- The top's own logic is over the planned cell ceiling (36,849 logic
+  cells after synthesis against 32,000, CI run of commit 1145173).
 - Review findings not mended: synthesis keeps every register (a blanket keep
   in `flow/lib/synth.tcl`); moving the keep into the RTL was measured
   (engine 43,588 logic cells and -7.1 ps at placement, top 36,626 cells and
@@ -242,6 +250,14 @@ Open:
   derates stand for the engine's own; arcs that pass the engine's
   typical-only memories get 5% at the top where the engine's constraints
   give them 10%.
+- The top's last fixes (`flow/honeyeater_vtx/eco_fix.tcl`) define the
+  ECO stage's clock-gate procedures by reading the `proc` commands of
+  `flow/honeyeater_vtx/eco.tcl` and rename the new buffers by a string
+  map on one body, instead of sharing a file of procedures: moving them
+  changes the ECO stage's inputs and so waits for the next layout from
+  that stage. The gate step keeps a gate's arrival where a port register
+  lies below it (the collector's output gate), and the hold-buffer step
+  counts a buffer's SS delay against the hold slack of every corner.
 - ECO revisions and their sign-off configurations are not started.
 
 ## Using the repository
