@@ -125,18 +125,28 @@ on the port registers at every corner::
   fail port_skew/func/FF/clk: 0.056672 ns (at most 0.05198), vtx_tlast$_SDFFE_PN0P_/CLK at 0.5892, mean 0.5325; 3 of 602 port registers over
   fail port_skew/func/SS/clk: 0.055912 ns (at most 0.05198), g_link[2].u_link_rx.main_valid$_SDFFE_PN0P_/CLK at 0.8711, mean 0.8152; 4 of 602 port registers over
 
-A diagnostic session on the final database and extraction at SS (not
-one of the project's checks) read the clock paths of the two worst
-registers. ``vtx_tlast``, ``collector_tvalid`` and
+The check counts each port register from the mean arrival of all the
+clock's registers (815.2 ps at SS and 532.5 ps at FF in the run's
+timing folder, the port budgets' reference), not from the port
+registers' own mean, around which the tree stage balances them. A
+session on the threshold-swapped database (not one of the project's
+checks) read the port registers' mean 17 ps after that of all registers
+at SS (832.4 ps against 814.0 ps), with the same latest registers as
+sign-off. A diagnostic session on the final database and extraction at
+SS read their clock paths: ``vtx_tlast``, ``collector_tvalid`` and
 ``u_collector.u_output.skid_valid`` hang on ``leaf_clkbuf_8`` (a BUFx8
-leaf copy, 137.8 ps at SS, 922.8 ps at the pins);
-``g_link[2].u_link_rx.main_valid`` hangs behind ``port_clkbuf_59183``,
-one of the tree stage's port delay buffers (a BUFx4, 115.6 ps). A faster
-leaf for ``vtx_tlast`` would cost the paths from ``vtx_tready`` into
-``collector_tvalid`` (+12.6 ps of setup) and ``vtx_tlast`` (+16.0 ps),
-which run through hold buffers with 129 to 161 ps of hold to spare; no
-stage yet takes those out and speeds the leaf together. The three
-corners stand in ``signoff/pending``.
+leaf copy, 137.8 ps at SS, 922.8 ps at the pins), and
+``g_link[2].u_link_rx.main_valid`` on ``clkbuf_leaf_92`` behind
+``port_clkbuf_59183``, one of the tree stage's port delay buffers.
+
+A trial of a further last-fixes step in a session on the threshold-swapped
+database (not committed, and not run to a layout) swapped the buffers
+above the late port registers to SLVT and then to larger drives, one a
+round, measured against the mean of all registers: both leaves at SLVT
+gave 51.4 ps at SS and 51.3 ps at FF, at BUFx10 SLVT 48.6 and 48.5 ps,
+and larger drives read worse; with the hold-buffer step after it setup
+read -7.6 ps, since the paths into the registers clocked earlier lose
+that time. The three corners stand in ``signoff/pending``.
 
 Hand-off constraints of the top
 -------------------------------

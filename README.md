@@ -22,7 +22,8 @@ at FF, the scan ports' 7.0 ns budgets met). The top of the twelfth pass
 the 4.5 ns scan budgets) passes every sign-off check but one: setup
 +3.4 ps at SS, hold +1.85 ps at FF, DRC, LVS, IR drop, slew and the
 scan budgets pass, and the clock check fails because 3 or 4 of its 602
-port registers lie 55.6 to 56.7 ps from their mean at SS, TT and FF,
+port registers lie 55.6 to 56.7 ps from the clock's mean arrival at SS,
+TT and FF,
 against 51.98 ps (SIGNOFF FAIL; the three corners are in
 `signoff/pending`). Both levels' standalone hand-off constraints read
 back within 0.006 ps of the flow's port slacks. What each level misses
@@ -58,7 +59,7 @@ reason from a report, a review or a failing test.
 | Top static IR drop | 1.0% of 2.5% | VDD 0.578%, VSS 0.558% | same run |
 | Top DRC | clean | pass; the deck ran on 276 of 1,377 windows | same run |
 | Top LVS, routing, RTL match, equivalence, gate-level bench, grid, mutants, parasitics, corners, macros | pass | pass | same run |
-| Top clock tree | the limits' | clock-pin slew 33.4 ps at TT against 60 ps (pass); port registers 55.9 ps from their mean at SS (4 of 602 over), 55.6 ps at TT and 56.7 ps at FF (3 over each) against 51.98 ps (open) | same run |
+| Top clock tree | the limits' | clock-pin slew 33.4 ps at TT against 60 ps (pass); port registers 55.9 ps from the clock's mean arrival at SS (4 of 602 over), 55.6 ps at TT and 56.7 ps at FF (3 over each) against 51.98 ps (open) | same run |
 | Top slew | 0.32 ns | 0 pins over; worst 0.280 ns at SS (`u_router.g_pending[3].pending_word[127]/D`) | same run |
 | Top power on the workload | none | 231.5 mW, each engine counted at 48.82 mW | same run |
 | Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (28 checks pass, clocks fails on the port skew at SS, TT and FF; frozen, antenna, rebuilt, faults and record not applicable) | same run |
@@ -173,16 +174,18 @@ Open:
 - The design is not signed off; `signoff/pending` lists every miss seen
   with its figure.
 - The top's port registers (pending at SS, TT and FF): the twelfth
-  pass's sign-off read 55.9, 55.6 and 56.7 ps from their mean against
+  pass's sign-off read 55.9, 55.6 and 56.7 ps from the clock's mean
+  arrival against
   51.98 ps, with 4, 3 and 3 of 602 registers over (tenth pass: 55.6 ps at
-  SS, 38 over). The tree stage balances them at SS on placement
-  estimates (36.0 ps at the tree); later stages move single leaves:
-  `vtx_tlast` and two collector registers sit on a leaf copy of 137.8 ps
-  at SS, and `g_link[2].u_link_rx.main_valid` behind one of the tree
-  stage's delay buffers. Clocking that leaf earlier costs the
-  `vtx_tready` paths (+12.6 ps), which run through hold buffers with
-  129 to 161 ps of hold to spare; no stage yet does both
-  (`runs/twelfth-pass.rst`).
+  SS, 38 over). Sign-off counts them from the mean arrival of all the
+  clock's registers (815.2 ps at SS), while the tree stage balances them
+  around their own mean, which read 17 ps later at SS on the swapped
+  database; the last of them (`vtx_tlast` and two collector registers on
+  one leaf copy, `g_link[2].u_link_rx.main_valid` behind one of the tree
+  stage's delay buffers) lie about 55 ps late. A trial of faster leaves
+  in a session (not run to a layout) reached 48.6 ps but cost setup
+  (-7.6 ps); the tree stage's balance against the mean of all registers
+  is the next change (`runs/twelfth-pass.rst`).
 - The top's setup rests on the threshold swaps (-47.3 ps before them,
   -0.9 ps after, in the twelfth pass) and on the last fixes stage's gate
   delays and hold-buffer removal (+3.9 ps). Hold repair of the earlier
