@@ -111,6 +111,23 @@ commit 1145173 (about 55 minutes)::
   figures: bench_event_cycles=394 synth_cells=39397 ... power_mw=231.52 period_ns=1.0396 setup_slack_ns=0.003381 hold_slack_ns=0.00185 timed_endpoints=38306 exceptions=11 excepted_endpoints=396 max_delays_ns=3
   SIGNOFF FAIL honeyeater_vtx (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
 
+The worst setup path at SS, from the run's ``timing/func/SS/setup.rpt``
+(times in ns; clock lines shortened)::
+
+  Startpoint: trk0_tdata[58] (input port clocked by clk)
+  Endpoint: g_link[0].u_link_rx.main_data[58]$_DFFE_PP_
+      0.8691 ^ g_link[2].u_link_rx.low_crc_q[15]$_DFFE_PP_/CLK   (reference register)
+      1.2891 v input external delay                               (0.4200)
+      1.3209 v hold17490/Y (BUFx2_ASAP7_75t_R)
+      ...      eight more hold buffers and input406
+      1.6058 v hold10171/Y (BUFx2_ASAP7_75t_R)
+      1.7796 v g_link[0].u_link_rx.main_data[58]$_DFFE_PP_/D
+      1.8274 ^ g_link[0].u_link_rx.main_data[58]$_DFFE_PP_/CLK  (capture, before derate and uncertainty)
+      0.0034   slack (MET), required 1.7830
+
+so this input path spends about 0.40 ns of the period in its 14 hold
+buffers (11 ahead of the NAND2, three after it).
+
 Every check but ``clocks`` passes: setup +3.4 ps at SS
 (``trk0_tdata[58]`` into ``g_link[0].u_link_rx.main_data[58]``), hold
 +13.1 ps at SS, +7.6 ps at TT and +1.85 ps at FF in both modes; the
