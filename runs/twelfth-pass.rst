@@ -62,6 +62,15 @@ last fixes (e2a6f3d)         -0.9      -1.0      +0.2     56,565 75
 last fixes (1145173)         +3.9      0         +1.8     56,596 1,605
 ============================ ========= ========= ======== ====== =======
 
+The global route that this pass started from (``global_route.log`` of
+commit bdff276) has no overflow on any layer::
+
+  M2   1633613   303864   18.60%   0 / 0 / 0
+  M3   2083835   182986    8.78%   0 / 0 / 0
+  M4   1601933   238062   14.86%   0 / 0 / 0
+  M6   1072870    90435    8.43%   0 / 0 / 0
+  Total 9039831  835754    9.25%   0 / 0 / 0
+
 Hold in the last fixes rows has the engines' arcs derated to 0.90 on the
 early side, as that stage times it. The ECO stage matched the register
 tree to the engines again (one delay buffer: registers at 778.4 ps, then
