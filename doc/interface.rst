@@ -305,9 +305,9 @@ read as 0. The configuration registers are ``D0_MIN`` to ``COV_FLOOR_K``.
 Every access crosses into the core clock and back. With ``pclk`` at 100 MHz
 and ``clk`` at 961.9 MHz, ``apb_pready`` is high in the fifth ``pclk`` cycle
 of the access phase. A read of ``CHI2_CUT``, ``Z_WINDOW``, ``SEED_VAR``,
-``MIN_TRACKS`` or ``RECIP`` also waits for engine 0, and its ``apb_pready``
-is high in the sixth cycle. An access that starts while ``rst_n`` is in
-effect does not cross and ends in the second cycle.
+``MIN_TRACKS`` or ``RECIP`` that is not refused also waits for engine 0, and
+its ``apb_pready`` is high in the sixth cycle. An access that starts while
+``rst_n`` is in effect does not cross and ends in the second cycle.
 
 ========== =============== ====== ===== ====================================================
 Address    Name            Access Reset Function
