@@ -93,9 +93,12 @@ SOURCED_eco := flow/lib/feed.tcl flow/lib/leaves.tcl flow/lib/eco_procs.tcl
 SOURCED_eco_hold := flow/lib/eco_procs.tcl
 SOURCED_vt_swap := flow/lib/eco_procs.tcl
 SOURCED_eco_fix := flow/lib/eco_procs.tcl flow/lib/eco_route.tcl
+# and the scripts that a level's own steps of a stage source
+SOURCED_$(TOP)_cts := flow/$(TOP)/procs.tcl
+SOURCED_$(TOP)_eco := flow/$(TOP)/procs.tcl
 define stage
 build/$(1)/$(3).stamp: build/$(1)/$(4).odb FORCE
-	@$$(STAMP) $$@ $$< $$(LIB_TCL) $(2) flow/$(1)/setup.tcl flow/lib/$(3).tcl $$(SOURCED_$(3)) $$(wildcard flow/$(1)/$(3).tcl) $$(VIEWS_$(1))
+	@$$(STAMP) $$@ $$< $$(LIB_TCL) $(2) flow/$(1)/setup.tcl flow/lib/$(3).tcl $$(SOURCED_$(3)) $$(wildcard flow/$(1)/$(3).tcl) $$(SOURCED_$(1)_$(3)) $$(VIEWS_$(1))
 
 build/$(1)/$(3).odb: build/$(1)/$(3).stamp
 	$$(call openroad,$(1),flow/lib/$(3).tcl,build/$(1)/$(3).log)

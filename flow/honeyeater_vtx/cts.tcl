@@ -1,181 +1,116 @@
 # Port register balance on the top's tree
 
-# Sign-off holds the registers on port paths within 5% of the period of
-# their mean clock arrival. The tree builder balances every register of
-# the top together from the feed's tap near the middle of the die, and the
-# port registers lie at both ends of it: on the tenth pass's routed top,
-# link 0's input registers at the west end arrived about 85 ps after the
-# vertex stream's output registers at the east end. Each early port
-# register's branch is delayed by buffers at the highest point of the
-# tree below which every register is early, so that the registers around
-# it move with it, until every port register of a clock arrives within
-# port_band ps of the latest. Delaying the port registers' leaves alone
-# put 208 ps of skew between the collector's read_in_flight and its
-# output staging, and the global route read -107.8 ps there.
-set port_band 40.0
+# Sign-off holds every register on a port path within 5% of the period
+# (51.98 ps) of the mean clock arrival of all the clock's registers, at
+# every corner, and the port budgets count from that same mean. The tree
+# builder balances the top's registers together from the feed's tap near
+# the middle of the die, and the port registers lie at both ends of it,
+# behind long nets with many loads: on the eleventh pass's placed top,
+# link 0's input leaves hung on a net of 66 loads whose wire alone took
+# 73 ps at SS, and arrived 64 ps after the mean. This step brings each
+# port register toward that mean on placement estimates at SS, in two
+# moves:
+# - each late port register's leaf is fed from the net above its
+#   parent, by a copy of the parent placed among a few such leaves, so
+#   that it skips the parent and its net;
+# - each early port register's branch is delayed by buffers at the
+#   highest point of the tree below which every register is early, so
+#   that the registers around it move with it, until its earliest port
+#   register reaches the mean, while every register below it stays
+#   within port_band ps after the mean.
+# Delaying the port registers' leaves alone put 208 ps of skew between
+# the collector's read_in_flight and its output staging, and the global
+# route read -107.8 ps there. The routed top's ECO stage balances them
+# again on the extracted wires at SS and FF (flow/honeyeater_vtx/eco.tcl).
+set port_band 25.0
 set port_pad_limit 6
 
-# Return the port registers of each clock: {clock {instance ...}}
-proc port_registers {} {
-  set skipped {clk pclk scan_en}
-  set inputs {}
-  foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {$name ni $skipped && ![string match scan_in* $name]} {
-      lappend inputs $port
-    }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_out* [get_full_name $port]]} {
-      lappend outputs $port
-    }
-  }
-  set names {}
-  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    if {[string first / [get_full_name $pin]] >= 0} {
-      dict set names [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
-  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
-    if {[string first / [get_full_name $pin]] >= 0} {
-      dict set names [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
-  set relays [fed_registers]
-  set found {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    dict for {pin corners} $pins {
-      set name [[sta::sta_to_db_inst [$pin instance]] getName]
-      if {[dict exists $names [get_full_name [$pin instance]]] && ![dict exists $relays $name]} {
-        dict lappend found $clock $name
+source flow/honeyeater_vtx/procs.tcl
+
+# Feed each late port register's leaf from the net above its parent: the
+# late leaves of one parent are split along the die into groups of at
+# most port_feed_leaves, and each group shares a copy of the parent,
+# placed among its leaves. A leaf or a parent that is not a buffer (a
+# clock gate, the feed) is left as built.
+set port_feed_leaves 8
+proc redrive_late_leaves {port_regs arrivals band} {
+  global block
+  set parents {}
+  dict for {clock names} $port_regs {
+    set limit [expr {[clock_mean $arrivals $clock] + $band}]
+    foreach name $names {
+      set time [dict get $arrivals $clock $name]
+      if {$time <= $limit} {
+        continue
       }
+      set leaf [clock_parent [[$block findInst $name] findITerm CLK]]
+      set parent [expr {$leaf eq "" ? "" : [clock_parent [clock_input $leaf]]}]
+      if {$leaf eq "" || $parent eq "" || ![string match BUF* [[$leaf getMaster] getName]] ||
+          ![string match BUF* [[$parent getMaster] getName]]} {
+        puts [format "cts: %s at %.1f ps is late behind a clock gate or the feed, left as built" $name $time]
+        continue
+      }
+      dict set parents [$parent getName] [$leaf getName] 1
     }
   }
-  return $found
-}
-
-# Return every register's arrival in ps at the loaded corner, as
-# sign-off reads it, midway between early and late: {clock {instance ps}}
-proc register_arrivals {} {
-  estimate_parasitics -placement
-  set arrivals {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    dict for {pin corners} $pins {
-      set name [[sta::sta_to_db_inst [$pin instance]] getName]
-      dict set arrivals $clock $name [expr {[lindex [dict values $corners] 0] * 1e12}]
+  set copies 0
+  dict for {parent_name leaves} $parents {
+    set parent [$block findInst $parent_name]
+    set input [[clock_input $parent] getNet]
+    set placed {}
+    foreach leaf_name [dict keys $leaves] {
+      lappend placed [list $leaf_name {*}[[$block findInst $leaf_name] getLocation]]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    set groups [expr {int(ceil([llength $placed] / double($::port_feed_leaves)))}]
+    set size [expr {int(ceil([llength $placed] / double($groups)))}]
+    for {set first 0} {$first < [llength $placed]} {incr first $size} {
+      set group [lrange $placed $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+      set name port_leafbuf_[incr copies]
+      set copy [odb::dbInst_create $block [$parent getMaster] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $net
+      foreach entry $group {
+        set pin [clock_input [$block findInst [lindex $entry 0]]]
+        $pin disconnect
+        $pin connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      puts [format "cts: %d late leaves of %s fed from %s by %s at (%.1f, %.1f) um" [llength $group] \
+        $parent_name [$input getName] $name [microns $x] [microns $y]]
     }
   }
-  return $arrivals
-}
-
-# Print the spread of each clock's port registers
-proc report_port_spread {registers arrivals label} {
-  dict for {clock names} $registers {
-    set values [lmap name $names {dict get $arrivals $clock $name}]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set worst 0.0
-    foreach value $values {
-      set worst [expr {max($worst, abs($value - $mean))}]
-    }
-    puts [format "cts: %s, %s port registers from %.1f to %.1f ps, mean %.1f ps, at most %.1f ps from it (%d registers)" \
-      $label $clock [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean $worst [llength $values]]
-  }
-}
-
-# Return a tree buffer's or clock gate's clock input
-proc clock_input {inst} {
-  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-}
-
-# Return the registers below a tree buffer or clock gate
-proc registers_below {inst} {
   global below
-  set name [$inst getName]
-  if {[info exists below($name)]} {
-    return $below($name)
-  }
-  set found {}
-  set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
-  set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
-  if {$net eq "NULL"} {
-    set below($name) {}
-    return {}
-  }
-  foreach iterm [net_loads $net] {
-    set load [$iterm getInst]
-    set master [[$load getMaster] getName]
-    if {[string match BUF* $master] || [string match ICG* $master]} {
-      lappend found {*}[registers_below $load]
-    } elseif {[string match {*DF*} $master]} {
-      lappend found [$load getName]
-    }
-  }
-  set below($name) $found
-  return $found
-}
-
-# Return the buffer or clock gate that drives a register's or a buffer's
-# clock input, or "" at the clock port, the feed and its tap
-proc clock_parent {iterm} {
-  if {$iterm eq "NULL"} {
-    return ""
-  }
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getBTermCount] > 0} {
-    return ""
-  }
-  set output [$net getFirstOutput]
-  if {$output eq "NULL"} {
-    return ""
-  }
-  set driver [$output getInst]
-  set master [[$driver getMaster] getName]
-  if {![string match BUF* $master] && ![string match ICG* $master]} {
-    return ""
-  }
-  if {[string match feed* [$driver getName]] || [string match relay* [$driver getName]]} {
-    return ""
-  }
-  return $driver
-}
-
-# Return the latest arrival below a tree node, and its earliest port
-# register: {latest earliest_port}
-proc branch_span {inst clock arrivals ports} {
-  set latest -1e9
-  set earliest 1e9
-  foreach name [registers_below $inst] {
-    if {![dict exists $arrivals $clock $name]} {
-      continue
-    }
-    set time [dict get $arrivals $clock $name]
-    set latest [expr {max($latest, $time)}]
-    if {[dict exists $ports $name]} {
-      set earliest [expr {min($earliest, $time)}]
-    }
-  }
-  return [list $latest $earliest]
+  array unset below
+  return $copies
 }
 
 set block [ord::get_db_block]
 set port_regs [port_registers]
 set arrivals [register_arrivals]
 report_port_spread $port_regs $arrivals "as built"
+set port_leaf_copies [redrive_late_leaves $port_regs $arrivals $port_band]
+if {$port_leaf_copies} {
+  set arrivals [register_arrivals]
+  report_port_spread $port_regs $arrivals "after $port_leaf_copies leaf feeds"
+}
 
 # Find the branch heads: from each early port register, climb the tree
 # while every register below stays early
 set heads {}
-set latest {}
+set port_sets {}
 dict for {clock names} $port_regs {
   set ports {}
   foreach name $names {
     dict set ports $name 1
   }
   dict set port_sets $clock $ports
-  set port_latest [tcl::mathfunc::max {*}[lmap name $names {dict get $arrivals $clock $name}]]
-  dict set latest $clock $port_latest
-  set limit [expr {$port_latest - $port_band}]
+  set limit [expr {[clock_mean $arrivals $clock] - $port_band}]
   foreach name $names {
     if {[dict get $arrivals $clock $name] >= $limit} {
       continue
@@ -195,10 +130,12 @@ dict for {clock names} $port_regs {
 }
 puts "cts: [dict size $heads] early branches"
 
-# Delay each early branch toward port_band ps below the latest port
-# register as built, never past it. The first round counts a buffer at
-# port_first_step ps, more than a buffer gives on a short net, and later
-# rounds measure the step from the branch's own change.
+# Delay each early branch until its earliest port register reaches the
+# mean, while every register below it stays within port_band ps after
+# the mean. Each round measures the mean again, since the delays move it.
+# The first round counts a buffer at port_first_step ps, more than a
+# buffer gives on a short net, and later rounds measure the step from the
+# branch's own change.
 set port_first_step 25.0
 set port_pads 0
 set pads_of {}
@@ -209,9 +146,10 @@ for {set round 0} {$round < 4} {incr round} {
   }
   set added 0
   dict for {head clock} $heads {
+    set mean [clock_mean $arrivals $clock]
     set inst [$block findInst $head]
     lassign [branch_span $inst $clock $arrivals [dict get $port_sets $clock]] branch_latest earliest
-    set behind [expr {[dict get $latest $clock] - $port_band - $earliest}]
+    set behind [expr {$mean - $earliest}]
     set step $port_first_step
     if {[dict exists $previous $head]} {
       lassign [dict get $previous $head] last_earliest last_count
@@ -221,7 +159,7 @@ for {set round 0} {$round < 4} {incr round} {
     }
     dict set previous $head [list $earliest 0]
     set total [expr {[dict exists $pads_of $head] ? [dict get $pads_of $head] : 0}]
-    set room [expr {int(([dict get $latest $clock] - $branch_latest) / $step)}]
+    set room [expr {int(($mean + $port_band - $branch_latest) / $step)}]
     set count [expr {$behind > 0 ? min(int(round($behind / $step)), $port_pad_limit - $total, $room) : 0}]
     if {$count < 1} {
       continue
@@ -235,8 +173,8 @@ for {set round 0} {$round < 4} {incr round} {
     }
     dict set pads_of $head [expr {$total + $count}]
     dict set previous $head [list $earliest $count]
-    puts [format "cts: round %d, %s branch %s (%d registers) from %.1f to %.1f ps, %.1f ps early, %d buffers of %.1f ps" \
-      $round $clock $head [llength [registers_below $inst]] $earliest $branch_latest $behind $count $step]
+    puts [format "cts: round %d, %s branch %s (%d registers) from %.1f to %.1f ps, %.1f ps before the mean of %.1f ps, %d buffers of %.1f ps" \
+      $round $clock $head [llength [registers_below $inst]] $earliest $branch_latest $behind $mean $count $step]
     incr added $count
   }
   if {!$added} {
