@@ -27,14 +27,11 @@ set port_pad_limit 6
 
 source flow/honeyeater_vtx/procs.tcl
 
-# Feed each late port register's leaf from the net above its parent: the
-# late leaves of one parent are split along the die into groups of at
-# most port_feed_leaves, and each group shares a copy of the parent,
-# placed among its leaves. A leaf or a parent that is not a buffer (a
-# clock gate, the feed) is left as built.
+# Feed each late port register's leaf from the net above its parent,
+# where the leaf and its parent are buffers; behind a clock gate or the
+# feed it is left as built
 set port_feed_leaves 8
 proc redrive_late_leaves {port_regs arrivals band} {
-  global block
   set parents {}
   dict for {clock names} $port_regs {
     set limit [expr {[clock_mean $arrivals $clock] + $band}]
@@ -43,51 +40,17 @@ proc redrive_late_leaves {port_regs arrivals band} {
       if {$time <= $limit} {
         continue
       }
-      set leaf [clock_parent [[$block findInst $name] findITerm CLK]]
-      set parent [expr {$leaf eq "" ? "" : [clock_parent [clock_input $leaf]]}]
-      if {$leaf eq "" || $parent eq "" || ![string match BUF* [[$leaf getMaster] getName]] ||
-          ![string match BUF* [[$parent getMaster] getName]]} {
+      set pair [leaf_and_parent $name]
+      if {$pair eq ""} {
         puts [format "cts: %s at %.1f ps is late behind a clock gate or the feed, left as built" $name $time]
         continue
       }
-      dict set parents [$parent getName] [$leaf getName] 1
+      dict set parents {*}$pair 1
     }
   }
-  set copies 0
-  dict for {parent_name leaves} $parents {
-    set parent [$block findInst $parent_name]
-    set input [[clock_input $parent] getNet]
-    set placed {}
-    foreach leaf_name [dict keys $leaves] {
-      lappend placed [list $leaf_name {*}[[$block findInst $leaf_name] getLocation]]
-    }
-    set placed [lsort -integer -index 1 $placed]
-    set groups [expr {int(ceil([llength $placed] / double($::port_feed_leaves)))}]
-    set size [expr {int(ceil([llength $placed] / double($groups)))}]
-    for {set first 0} {$first < [llength $placed]} {incr first $size} {
-      set group [lrange $placed $first [expr {$first + $size - 1}]]
-      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
-      set name port_leafbuf_[incr copies]
-      set copy [odb::dbInst_create $block [$parent getMaster] $name]
-      set net [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      [$copy findITerm A] connect $input
-      [$copy findITerm Y] connect $net
-      foreach entry $group {
-        set pin [clock_input [$block findInst [lindex $entry 0]]]
-        $pin disconnect
-        $pin connect $net
-      }
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
-      puts [format "cts: %d late leaves of %s fed from %s by %s at (%.1f, %.1f) um" [llength $group] \
-        $parent_name [$input getName] $name [microns $x] [microns $y]]
-    }
-  }
-  global below
-  array unset below
-  return $copies
+  set before $::port_leaf_feeds
+  feed_leaves_from_above $parents $::port_feed_leaves port_leafbuf cts
+  return [expr {$::port_leaf_feeds - $before}]
 }
 
 set block [ord::get_db_block]

@@ -9,13 +9,16 @@ source flow/honeyeater_vtx/procs.tcl
 # stage's placement estimates, and by unlike amounts at SS and FF:
 # - a late port register whose clock path holds one of the tree stage's
 #   delay buffers loses the lowest of them, where no register below it
-#   then falls more than the band before the mean;
+#   then falls more than the band before the mean; one with none has its
+#   leaf fed from the net above the leaf's parent, once, as the tree
+#   stage does;
 # - an early port register's branch takes one buffer a round at the
-#   highest point of the tree below which every register is early at
-#   every corner, while every register below it stays within the band
-#   after the mean less a buffer's step.
+#   highest point of the tree below which every register is at least
+#   half the band before the mean at every corner, while every register
+#   below it stays within the band after the mean less a buffer's step.
 set eco_port_band 40.0
 set eco_port_step 30.0
+set port_feed_leaves 8
 
 # Every register's arrival in ps at each loaded corner, midway between
 # early and late, on the annotated wires: {clock {instance {corner ps}}}
@@ -134,6 +137,8 @@ proc balance_port_registers {band step buffer rounds} {
   set port_regs [port_registers]
   set removed 0
   set added 0
+  set fed {}
+  set fed_copies 0
   for {set round 0} {$round < $rounds} {incr round} {
     array unset below
     set offsets [mean_offsets [corner_arrivals]]
@@ -146,6 +151,7 @@ proc balance_port_registers {band step buffer rounds} {
       }
       set heads {}
       set cut {}
+      set feeds {}
       foreach name $names {
         lassign [dict get $offsets $clock $name] low high
         set pin [[$block findInst $name] findITerm CLK]
@@ -160,10 +166,17 @@ proc balance_port_registers {band step buffer rounds} {
             }
             set node [clock_parent [clock_input $node]]
           }
-          if {$found eq "" || [dict exists $cut [$found getName]]} {
-            if {$found eq ""} {
-              puts [format "eco: %s %.1f ps after the mean has no delay buffer above it, left" $name $high]
+          if {$found eq ""} {
+            set pair [leaf_and_parent $name]
+            if {$pair eq "" || [dict exists $fed [lindex $pair 1]]} {
+              puts [format "eco: %s %.1f ps after the mean is left: %s" $name $high \
+                [expr {$pair eq "" ? "its leaf or the leaf's parent is not a buffer" : "its leaf was fed from above once"}]]
+            } else {
+              dict set feeds {*}$pair 1
             }
+            continue
+          }
+          if {[dict exists $cut [$found getName]]} {
             continue
           }
           lassign [branch_offsets $found $clock $offsets $ports] branch_low
@@ -176,7 +189,7 @@ proc balance_port_registers {band step buffer rounds} {
         } elseif {$low < -$band} {
           set head ""
           set node [clock_parent $pin]
-          while {$node ne "" && [lindex [branch_offsets $node $clock $offsets $ports] 1] < -$band} {
+          while {$node ne "" && [lindex [branch_offsets $node $clock $offsets $ports] 1] < -$band / 2} {
             set head $node
             set node [clock_parent [clock_input $node]]
           }
@@ -191,6 +204,22 @@ proc balance_port_registers {band step buffer rounds} {
         puts "eco: $clock delay buffer $name taken out"
         remove_clock_buffer [$block findInst $name]
         incr removed
+        incr changes
+      }
+      if {[dict size $feeds]} {
+        set before $::port_leaf_feeds
+        foreach net [feed_leaves_from_above $feeds $::port_feed_leaves eco_port_leafbuf eco] {
+          extracted_net_changed [$block findNet $net]
+        }
+        for {set index [expr {$before + 1}]} {$index <= $::port_leaf_feeds} {incr index} {
+          dict set ::port_balance_nets eco_port_leafbuf_${index}_net 1
+        }
+        dict for {parent leaves} $feeds {
+          foreach leaf [dict keys $leaves] {
+            dict set fed $leaf 1
+          }
+        }
+        incr fed_copies [expr {$::port_leaf_feeds - $before}]
         incr changes
       }
       foreach name [dict keys $heads] {
@@ -213,8 +242,9 @@ proc balance_port_registers {band step buffer rounds} {
     annotate_changed_nets
   }
   array unset below
-  report_port_offsets $port_regs [mean_offsets [corner_arrivals]] "after $removed buffers out and $added in"
-  return [expr {$removed + $added}]
+  report_port_offsets $port_regs [mean_offsets [corner_arrivals]] \
+    "after $removed delay buffers out, $fed_copies leaf feeds and $added delay buffers in"
+  return [expr {$removed + $fed_copies + $added}]
 }
 
 # Print the port registers' spread about the mean at the loaded corners

@@ -156,3 +156,66 @@ proc branch_span {inst clock arrivals ports} {
   }
   return [list $latest $earliest]
 }
+
+# Return a register's leaf buffer and the buffer above it, {parent leaf},
+# or "" where either is not a buffer (a clock gate, the feed)
+proc leaf_and_parent {name} {
+  set leaf [clock_parent [[[ord::get_db_block] findInst $name] findITerm CLK]]
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+    return ""
+  }
+  set parent [clock_parent [clock_input $leaf]]
+  if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+    return ""
+  }
+  return [list [$parent getName] [$leaf getName]]
+}
+
+# Feed leaves from the net above their parent, {parent {leaf 1 ...}}, so
+# that they skip the parent and its net: the leaves of one parent are
+# split along the die into groups of at most most_leaves, and each group
+# shares a copy of the parent, placed among its leaves; label starts
+# each line of the report. Returns the nets
+# whose loads changed, the parents' input nets and the leaves' former
+# nets.
+set port_leaf_feeds 0
+proc feed_leaves_from_above {parents most_leaves prefix label} {
+  global port_leaf_feeds below
+  set block [ord::get_db_block]
+  set touched {}
+  dict for {parent_name leaves} $parents {
+    set parent [$block findInst $parent_name]
+    set input [[clock_input $parent] getNet]
+    dict set touched [$input getName] 1
+    dict set touched [[[$parent findITerm Y] getNet] getName] 1
+    set placed {}
+    foreach leaf_name [dict keys $leaves] {
+      lappend placed [list $leaf_name {*}[[$block findInst $leaf_name] getLocation]]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    set groups [expr {int(ceil([llength $placed] / double($most_leaves)))}]
+    set size [expr {int(ceil([llength $placed] / double($groups)))}]
+    for {set first 0} {$first < [llength $placed]} {incr first $size} {
+      set group [lrange $placed $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+      set name ${prefix}_[incr port_leaf_feeds]
+      set copy [odb::dbInst_create $block [$parent getMaster] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $net
+      foreach entry $group {
+        set pin [clock_input [$block findInst [lindex $entry 0]]]
+        $pin disconnect
+        $pin connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      puts [format "%s: %d late leaves of %s fed from %s by %s at (%.1f, %.1f) um" $label [llength $group] \
+        $parent_name [$input getName] $name [microns $x] [microns $y]]
+    }
+  }
+  array unset below
+  return [dict keys $touched]
+}
