@@ -1,11 +1,8 @@
 # Top's own last fixes, sourced by flow/lib/eco_fix.tcl where setup
 # misses, with every placed cell locked, ahead of its slew and hold repair
 
-# Clock gates whose enable still misses setup are clocked later by the
-# ECO stage's step (flow/honeyeater_vtx/eco.tcl), whose procedures are
-# read from that file alone, without its steps. On the twelfth pass's
-# top the threshold swaps left two of link 0's track-FIFO gates at -0.87
-# and -0.15 ps, gates that the ECO stage had found above its margin.
+# The ECO stage's procedures (flow/honeyeater_vtx/eco.tcl) are read
+# from that file alone, without its steps, for the gate step below
 set channel [open [file join flow $::env(BLOCK) eco.tcl]]
 set text [read $channel]
 close $channel
@@ -34,7 +31,7 @@ proc delay_late_gates [info args delay_late_gates] \
 # registers and clock trees that later stages moved, and on the twelfth
 # pass's top the path from trk0_tdata[60] to
 # g_link[0].u_link_rx.main_data[60] ran through 13 of them (about 380 ps
-# at SS) and missed setup by 0.46 ps after the gate delays above. A hold
+# at SS) and missed setup by 0.46 ps. A hold
 # buffer on the worst path to an endpoint under the setup target goes
 # where the hold slack through its output, less its delay at SS (the
 # larger of the two corners' delays), keeps the hold margin; each round
@@ -119,5 +116,9 @@ proc trim_hold_buffers {setup_target hold_margin rounds} {
     [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 trim_hold_buffers 5 10 8
-set eco_changed_nets {}
+
+# Clock gates whose enable still misses setup are then clocked later by
+# the ECO stage's step. On the twelfth pass's top the threshold swaps
+# left two of link 0's track-FIFO gates at -0.87 and -0.15 ps, gates
+# that the ECO stage had found above its margin.
 delay_late_gates $balance_buffer $balance_step 10 8
