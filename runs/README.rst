@@ -82,6 +82,11 @@ Run                     Commit  Level           Stage     WNS (ps)  TNS (ps) Hol
 :doc:`twelfth-pass`     e2a6f3d top             routed    -12.5     -486.9   -9.7    0        0       -
 :doc:`twelfth-pass`     e2a6f3d top             routed    -0.9      -1.0     +0.2    0        0       -
 :doc:`twelfth-pass`     1145173 top             routed    +3.9      0        +1.8    0        0       -
+:doc:`thirteenth-pass`  ec8f3c7 top             tree      -748.7    -36,249  -808.2  not run  not run -
+:doc:`thirteenth-pass`  ec8f3c7 top             glob. rt. -143.6    -13,139  -50.2   0        not run -
+:doc:`thirteenth-pass`  ec8f3c7 top             det. rt.  -104.4    -1,141   -45.7   0        0       -
+:doc:`thirteenth-pass`  ec8f3c7 top             routed    -103.4    -148.2   -62.1   0        0       -
+:doc:`thirteenth-pass`  ec8f3c7 top             routed    +1.7      0        +5.4    0        0       -
 ======================= ======= =============== ========= ========= ======== ======= ======== ======= ===============
 
 Sign-off rows are the sign-off command's figures on the routed layout,
@@ -142,6 +147,11 @@ the ECO stage's own reading after its route (commit e2a6f3d), the last
 fixes stage of e2a6f3d (which kept the threshold swaps' database) and
 of commit 1145173, each the stage's own reading (hold with the engines'
 arcs at 0.90 on the early side).
+The thirteenth-pass rows lay the top out again from the eleventh pass's
+placed database with the flow of commit ec8f3c7: the tree stage, the
+global and detailed routes, the ECO stage's own reading after its route
+and the last fixes stage's (hold with the engines' arcs at 0.90 on the
+early side).
 
 The engine row of commit a999a44
 was placed with a working copy of ``flow/vtx_engine/floorplan.tcl`` that

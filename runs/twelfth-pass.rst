@@ -201,3 +201,30 @@ Not run or not rebuilt
   engine keeps the eleventh pass's database, views and sign-off, and
   ``make engine`` would run its last fixes stage and the later stages
   again.
+
+Own checks
+----------
+
+``make own-checks`` on the twelfth pass's build and sign-off folder, run
+in the next session (``OWN_DIR`` outside the build, 20:49 to 21:20 UTC on
+2026-12-28, while the thirteenth pass's tree stage and routes ran):
+
+================================ ===========================================================
+Check                            Result
+================================ ===========================================================
+flat timing, func, SS            setup +0.2 ps (in an engine), hold +13.1 ps, +17.2 ps across the engine pins (pass)
+flat timing, func, FF            setup +218.8 ps, hold +1.8 ps, +7.3 ps across the engine pins (pass)
+flat timing, shift, SS and FF    setup +629.7 and +764.3 ps, hold +13.1 and +1.8 ps (pass)
+clock check, SS                  into the engines 48.4 to 100.6 ps; out of them 48.6 to 115.5 ps against 109.6 ps (fail)
+clock check, FF                  into the engines 27.6 to 67.2 ps, out of them 46.8 to 101.2 ps (pass)
+IR sum                           worst VDD 0.916% at ``u_engine2`` (engine 0.817% and top 0.099%) against 2.5% (pass)
+floorplans                       pass; the top at 63.8% utilization
+size targets                     SLVT 11.4% of the top's 56,596 cells; 36,849 logic cells after synthesis against 32,000 (fail, pending)
+================================ ===========================================================
+
+The clock check's miss::
+
+  check_clocks: out of paths u_engine3 SS: 119, skew 66.4 to 115.5 ps, limit 109.6 ps
+  check_clocks: FAIL honeyeater_vtx_clock_boundary_SS: the skew from u_engine3/trk_credit$_SDFF_PN0_/QN to g_relay[3].u_track_credit.g_stage[0].u_relay.control_out$_SDFF_PN0_/D is 115.5 ps, over 109.6 ps
+
+Scan shift was not run on this pass's netlist.

@@ -17,17 +17,18 @@ south edge, with every port on the north edge.
 
 **Status: not signed off.** The engine is signed off (SIGNOFF PASS,
 eleventh pass, flow of commit 89769e2: setup +0.2 ps at SS, hold +7.2 ps
-at FF, the scan ports' 7.0 ns budgets met). The top of the twelfth pass
-(`runs/twelfth-pass.rst`, commit 1145173, on the first-event mend and
-the 4.5 ns scan budgets) passes every sign-off check but one: setup
-+3.4 ps at SS, hold +1.85 ps at FF, DRC, LVS, IR drop, slew and the
-scan budgets pass, and the clock check fails because 3 or 4 of its 602
-port registers lie 55.6 to 56.7 ps from the clock's mean arrival at SS,
-TT and FF,
-against 51.98 ps (SIGNOFF FAIL; the three corners are in
-`signoff/pending`). Both levels' standalone hand-off constraints read
-back within 0.006 ps of the flow's port slacks. What each level misses
-stands in `signoff/pending` and below.
+at FF, the scan ports' 7.0 ns budgets met). The top of the thirteenth
+pass (`runs/thirteenth-pass.rst`, build of commit ec8f3c7, laid out
+again from its placement with the port registers balanced against the
+clock's mean arrival) passes every sign-off check but one: setup
++1.7 ps at SS, hold +6.5 ps at FF, DRC, LVS, IR drop, slew and the scan
+budgets pass, and the clock check fails because 3 of its 602 port
+registers (`vtx_tlast` and two collector registers on one leaf) lie
+100.1, 90.7 and 84.2 ps after the clock's mean arrival at SS, TT and
+FF, against 51.98 ps (SIGNOFF OPEN, with the three corners in
+`signoff/pending`); every other port register lies within 37.0 ps of
+it. This is worse than the twelfth pass (55.9 to 56.7 ps). What each
+level misses stands in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -54,31 +55,31 @@ reason from a report, a review or a failing test.
 | Engine clock tree | the limits' | port registers within 13.6 ps of their mean; clock-pin slew 44.75 ps at TT against 60 ps (third pass: 13.5 ps, 47.5 ps) | same runs |
 | Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks pass; frozen, antenna, rebuilt and levels not applicable) in both; again in the eleventh pass with the 7.0 ns scan budgets (29 pass, setup +0.2 ps, hold +7.2 ps) | same runs; eleventh pass: `signoff run --record`, flow of commit 89769e2 (`runs/eleventh-pass.rst`) |
 | Engine power on the workload | none | 48.8 mW (SRAM power estimated) | same run |
-| Top setup slack at SS, routed | at least 0 | +3.4 ps (`trk0_tdata[58]` into `g_link[0].u_link_rx.main_data[58]`) | `signoff run --record`, twelfth pass, build of commit 1145173 (`runs/twelfth-pass.rst`) |
-| Top hold slack, routed | at least 0 | +13.1 ps at SS, +7.6 ps at TT, +1.85 ps at FF, both modes, on the engines' views; flat timing not run on this layout (tenth pass: +12.7 ps at SS, +4.0 ps at FF) | same run; tenth pass's flat reading by `make own-checks` |
-| Top static IR drop | 1.0% of 2.5% | VDD 0.578%, VSS 0.558% | same run |
-| Top DRC | clean | pass; the deck ran on 276 of 1,377 windows | same run |
+| Top setup slack at SS, routed | at least 0 | +1.7 ps (twelfth pass: +3.4 ps) | `signoff run`, thirteenth pass, build of commit ec8f3c7 (`runs/thirteenth-pass.rst`); twelfth pass: `signoff run --record`, build of commit 1145173 (`runs/twelfth-pass.rst`) |
+| Top hold slack, routed | at least 0 | +23.0 ps at SS, +14.5 ps at TT, +6.5 ps at FF, both modes, on the engines' views (twelfth pass: +13.1, +7.6, +1.85 ps; flat timing of the twelfth pass: +13.1 ps at SS, +1.8 ps at FF) | same runs; flat reading by `make own-checks` on the twelfth pass's build |
+| Top static IR drop | 1.0% of 2.5% | VDD 0.578%, VSS 0.558% | thirteenth pass's sign-off |
+| Top DRC | clean | pass | same run |
 | Top LVS, routing, RTL match, equivalence, gate-level bench, grid, mutants, parasitics, corners, macros | pass | pass | same run |
-| Top clock tree | the limits' | clock-pin slew 33.4 ps at TT against 60 ps (pass); port registers 55.9 ps from the clock's mean arrival at SS (4 of 602 over), 55.6 ps at TT and 56.7 ps at FF (3 over each) against 51.98 ps (open) | same run |
-| Top slew | 0.32 ns | 0 pins over; worst 0.280 ns at SS (`u_router.g_pending[3].pending_word[127]/D`) | same run |
+| Top clock tree | the limits' | clock-pin slew 33.45 ps at TT against 60 ps (pass); port registers 100.1 ps from the clock's mean arrival at SS, 90.7 ps at TT and 84.2 ps at FF (3 of 602 over at each) against 51.98 ps (open; twelfth pass: 55.9, 55.6 and 56.7 ps) | same run |
+| Top slew | 0.32 ns | 0 pins over (electrical passes) | same run |
 | Top power on the workload | none | 231.5 mW, each engine counted at 48.82 mW | same run |
-| Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (28 checks pass, clocks fails on the port skew at SS, TT and FF; frozen, antenna, rebuilt, faults and record not applicable) | same run |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (29 checks pass; clocks open on the port skew at SS, TT and FF, which fails and stands in `signoff/pending`; frozen, antenna, rebuilt and faults not applicable) | same run |
 | Top clock skew across the engine pins | 109.6 ps (what the port budgets leave) | 52.9 to 107.1 ps into the engines at SS, 30.4 to 69.6 ps at FF; out of them 46.7 to 91.9 ps at SS, 43.9 to 86.0 ps at FF (pass) | `make own-checks` on the tenth pass's clean clone; not run on the twelfth pass's layout |
 | Engine cells | 27,000 estimate, 54,000 ceiling | 43,518 logic cells after synthesis (1.61 times the estimate) | CI run of commit 568796d |
 | Top cells (own logic) | 16,000 estimate, 32,000 ceiling | 36,849 logic cells after synthesis, over the ceiling (open) | CI run of commit 1145173 |
 | Engine outline | about 1.6:1 | 160.5 x 100.4 um core, 164.9 x 104.8 um die | engine floorplan, commit 9a7b2ac |
 | Top outline | about 5:1, engines at most 12 um apart | 800.6 x 160.1 um core, 5.00:1, spine 55.4 um, 11.0 um between engines | top floorplan, commit 9a7b2ac |
 | Four-state simulation | no control output unknown after reset | passes at both levels | `make fourstate` in the clean `make signoff` clone (RTL frozen since ae9aa4c) |
-| Scan shift | every chain shifts | engine 4 x 1,247 flops (fourth pass) and the top's 20 chains of 91 to 2,962 flops pass (Verilator) | `make scan-shift` on the final netlists of the clean `make signoff` clone: engine and top of the fourth pass, 2,247 s; the top again on the seventh to tenth passes' final netlists (`SCAN_LEVELS=honeyeater_vtx`, `runs/tenth-pass.rst`); not run on the twelfth pass's netlist |
+| Scan shift | every chain shifts | engine 4 x 1,247 flops (fourth pass) and the top's 20 chains of 91 to 2,962 flops pass (Verilator) | `make scan-shift` on the final netlists of the clean `make signoff` clone: engine and top of the fourth pass, 2,247 s; the top again on the seventh to tenth and the thirteenth passes' final netlists (`SCAN_LEVELS=honeyeater_vtx`, `runs/thirteenth-pass.rst`); not run on the twelfth pass's netlist |
 
 ![Routed quadrant engine](runs/images/vtx_engine_final_sixth.png)
 
 The signed-off quadrant engine of the sixth pass (clean clone of commit
 533dcad), with every wire drawn.
 
-![Routed top](runs/images/honeyeater_vtx_final_twelfth.png)
+![Routed top](runs/images/honeyeater_vtx_final_thirteenth.png)
 
-The routed top of the twelfth pass (build of commit 1145173, on the
+The routed top of the thirteenth pass (build of commit ec8f3c7, on the
 eleventh pass's engine): the four engines (as their abstracts) in a row
 on the south edge, the event buffers and sine table at the west end, the
 candidate list at the east end, and the spine above the engines.
@@ -124,12 +125,19 @@ Closed:
   slew 47.5 ps at TT, IR drop 0.817%, DRC 0 and LVS clean; and again,
   built from synthesis by the committed flow, in a clean clone of commit
   533dcad (sixth pass): setup +0.21 ps, hold +7.2 ps at FF, 44.75 ps.
-- The top's setup (+3.4 ps at SS), hold at SS, TT and FF in both modes
-  (+13.1, +7.6 and +1.85 ps on the engines' views), the scan ports'
-  4.5 ns budgets in `shift`, slew (worst 0.280 ns), clock-pin slew
-  (33.4 ps at TT) and IR drop (0.58% against 1.0%) pass in the twelfth
-  pass's sign-off (commit 1145173), with DRC, LVS, routing, equivalence,
-  the gate-level bench, mutants and coverage.
+- The top's setup (+1.7 ps at SS), hold at SS, TT and FF in both modes
+  (+23.0, +14.5 and +6.5 ps on the engines' views), the scan ports'
+  4.5 ns budgets in `shift`, slew, clock-pin slew (33.45 ps at TT) and
+  IR drop (0.58% against 1.0%) pass in the thirteenth pass's sign-off
+  (build of commit ec8f3c7), with DRC, LVS, routing, equivalence, the
+  gate-level bench, mutants and coverage.
+- Port registers balanced against the mean arrival of all `clk`
+  registers, the reference of sign-off's check and of the port budgets
+  (commits 6ecf57b and 4ad91d5): the tree stage feeds late port leaves
+  from the net above their parent and delays early branches toward the
+  mean (on the placed top, from 81.7 ps off the mean as built to within
+  34.9 ps), and the ECO stage brings them within 40 ps of it at SS and
+  FF on the routed extraction. The routed top still misses, below.
 - Clock gates clocked later where their enable misses setup (the top's
   ECO and last fixes stages), with their registers, where the paths that
   those registers start have room and no port register lies below; and
@@ -144,7 +152,8 @@ Closed:
   port slacks in `func` and 802 in `shift`).
 - The scan port budgets in `shift` are the specification's, 4.5 ns
   outside the top and 7.0 ns outside the engine; the engine meets them
-  in the eleventh pass's sign-off and the top in the twelfth.
+  in the eleventh pass's sign-off and the top in the twelfth and
+  thirteenth.
 - The first event after `rst_n` opens by the cycle of its header at the
   port (commit 4a89c40, top bench run `first_event`, eight cases).
 - The hand-off views without a driving cell (commit d805997): the tenth
@@ -173,22 +182,25 @@ Closed:
 Open:
 - The design is not signed off; `signoff/pending` lists every miss seen
   with its figure.
-- The top's port registers (pending at SS, TT and FF): the twelfth
-  pass's sign-off read 55.9, 55.6 and 56.7 ps from the clock's mean
-  arrival against
-  51.98 ps, with 4, 3 and 3 of 602 registers over (tenth pass: 55.6 ps at
-  SS, 38 over). Sign-off counts them from the mean arrival of all the
-  clock's registers (815.2 ps at SS), while the tree stage balances them
-  around their own mean, which read 17 ps later at SS on the swapped
-  database; the last of them (`vtx_tlast` and two collector registers on
-  one leaf copy, `g_link[2].u_link_rx.main_valid` behind one of the tree
-  stage's delay buffers) lie about 55 ps late. A trial of faster leaves
-  in a session (not run to a layout) reached 48.6 ps but cost setup
-  (-7.6 ps); the tree stage's balance against the mean of all registers
-  is the next change (`runs/twelfth-pass.rst`).
-- The top's setup rests on the threshold swaps (-47.3 ps before them,
-  -0.9 ps after, in the twelfth pass) and on the last fixes stage's gate
-  delays and hold-buffer removal (+3.9 ps). Hold repair of the earlier
+- The top's port registers (pending at SS, TT and FF): the thirteenth
+  pass's sign-off reads 100.1, 90.7 and 84.2 ps from the clock's mean
+  arrival against 51.98 ps, with 3 of 602 registers over at each
+  corner (twelfth pass: 55.9, 55.6 and 56.7 ps); all others lie within
+  37.0 ps at SS and 31.0 ps at FF. The three (`vtx_tlast`,
+  `collector_tvalid`, `u_collector.u_output.skid_valid`) hang on a
+  feed copy of the tree stage at the end of a 175 um wire; the ECO
+  stage's balance estimated that wire from placement once another feed
+  had changed its net, read them 44.5 ps early and added a delay buffer
+  (`port_delay_8`, 64.5 ps at SS) above them, and on the routed wires
+  the wire alone takes 90.6 ps. A step that decides on nets whose
+  extraction it drops stands on the placement estimate, which reads
+  long clock wires short here. The paths into the three registers use
+  their late clock (setup +22.3 to +41.5 ps at SS on their data pins),
+  so making them earlier also needs the hold buffers that the late
+  clock brought on those paths taken out (`runs/thirteenth-pass.rst`).
+- The top's setup rests on the threshold swaps (-111.0 ps before them,
+  +1.7 ps after, in the thirteenth pass; the twelfth pass also needed
+  the last fixes stage's gate delays and hold-buffer removal). Hold repair of the earlier
   stages leaves long chains of hold buffers on the port paths (13 on
   `trk0_tdata[60]`'s path), sized against reference registers and trees
   that later stages move.
