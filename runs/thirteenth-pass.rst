@@ -145,3 +145,35 @@ Scan shift
 ``make scan-shift SCAN_LEVELS=honeyeater_vtx`` on the final netlist, at
 the same time as the sign-off: 20 chains of 91 to 2,962 flops shifted
 (Verilator), PASS.
+
+Own checks
+----------
+
+``make own-checks`` on the build and the sign-off folder above (02:46 to
+03:00 UTC on 2026-12-29; exit 2 on the clock check, the cell ceiling
+pending):
+
+================================ ===========================================================
+Check                            Result
+================================ ===========================================================
+flat timing, func, SS            setup +0.2 ps (in an engine), hold +17.7 ps, +17.7 ps across the engine pins (pass)
+flat timing, func, FF            setup +240.0 ps, hold +4.8 ps, +7.5 ps across the engine pins (pass)
+flat timing, shift, SS and FF    hold +17.7 and +4.8 ps (pass)
+clock check, SS                  into the engines 47.8 to 116.1 ps, out of them 48.1 to 116.9 ps, against 109.6 ps (fail)
+clock check, FF                  into the engines 27.6 to 80.1 ps, out of them 44.2 to 101.3 ps (pass)
+IR sum                           worst VDD 0.916% at ``u_engine2`` (engine 0.817% and top 0.099%) against 2.5% (pass)
+floorplans                       pass; the top at 63.9% utilization
+size targets                     SLVT 10.8% of the top's 58,317 cells; 36,849 logic cells after synthesis against 32,000 (fail, pending)
+================================ ===========================================================
+
+The clock check's misses::
+
+  check_clocks: FAIL honeyeater_vtx_clock_boundary_SS: the skew from u_engine2/trk_credit$_SDFF_PN0_/QN to g_relay[2].u_track_credit.g_stage[0].u_relay.control_out$_SDFF_PN0_/D is 116.9 ps, over 109.6 ps
+  check_clocks: FAIL honeyeater_vtx_clock_boundary_SS: the skew from engine_cfg_wdata[12]$_DFF_P_/QN to u_engine3/config_write_data[12]$_DFF_P_/D is 116.1 ps, over 109.6 ps
+
+They are now in ``signoff/pending``; the arrivals on these paths were
+not traced.
+
+Not done in this pass: the standalone hand-off views (``make
+views-top``) were not written from this layout, and the sign-off ran
+without ``--record``.

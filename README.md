@@ -64,7 +64,7 @@ reason from a report, a review or a failing test.
 | Top slew | 0.32 ns | 0 pins over (electrical passes) | same run |
 | Top power on the workload | none | 231.5 mW, each engine counted at 48.82 mW | same run |
 | Top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (29 checks pass; clocks open on the port skew at SS, TT and FF, which fails and stands in `signoff/pending`; frozen, antenna, rebuilt and faults not applicable) | same run |
-| Top clock skew across the engine pins | 109.6 ps (what the port budgets leave) | 52.9 to 107.1 ps into the engines at SS, 30.4 to 69.6 ps at FF; out of them 46.7 to 91.9 ps at SS, 43.9 to 86.0 ps at FF (pass) | `make own-checks` on the tenth pass's clean clone; not run on the twelfth pass's layout |
+| Top clock skew across the engine pins | 109.6 ps (what the port budgets leave) | 47.8 to 116.1 ps into the engines at SS, 27.6 to 80.1 ps at FF; out of them 48.1 to 116.9 ps at SS, 44.2 to 101.3 ps at FF (fails at SS, open; twelfth pass: out of `u_engine3` 115.5 ps at SS; tenth pass: pass) | `make own-checks` on the thirteenth pass's build and sign-off folder (`runs/thirteenth-pass.rst`); twelfth pass: the same on its build, run in the next session (`runs/twelfth-pass.rst`) |
 | Engine cells | 27,000 estimate, 54,000 ceiling | 43,518 logic cells after synthesis (1.61 times the estimate) | CI run of commit 568796d |
 | Top cells (own logic) | 16,000 estimate, 32,000 ceiling | 36,849 logic cells after synthesis, over the ceiling (open) | CI run of commit 1145173 |
 | Engine outline | about 1.6:1 | 160.5 x 100.4 um core, 164.9 x 104.8 um die | engine floorplan, commit 9a7b2ac |
@@ -208,8 +208,20 @@ Open:
   commit 1145173 changed without changing what the engine's stage does
   (it has no fixes of its own); it was not run again, so `make engine`
   would run it and the engine's later stages again.
-- The top's own checks (flat timing, clock arrivals at the engine pins)
-  and scan shift did not run on the twelfth pass's layout.
+- The top's own checks on the thirteenth pass's layout: flat timing
+  passes in both modes (setup +0.2 ps in an engine; hold +17.7 ps at SS
+  and +4.8 ps at FF, +7.5 ps across the engine pins at FF), the IR sum
+  (0.916%), floorplans and scan shift pass; the clock check fails at SS
+  (116.9 ps out of `u_engine2`, 116.1 ps into `u_engine3`, against
+  109.6 ps; pending, cause not read), as it did on the twelfth pass's
+  layout (115.5 ps); the cell ceiling misses, below. Scan shift was not
+  run on the twelfth pass's netlist.
+- The top's standalone hand-off views (`make views-top`) were not
+  written again from the thirteenth pass's layout.
+- The top's ECO stage makes its delay buffers in two places (the port
+  step's `add_clock_buffer` and the gate step) with the same lines;
+  merging them changes that stage's inputs, so it waits for the next
+  top run.
 - The engines' hold margin at the top rests on one derate (0.90),
   calibrated on two paths of the eighth pass (-13.9 ps and -10.7 ps in
   the stage's timing against -14.4 ps and -10.2 ps flat); the other
