@@ -107,8 +107,10 @@ the step added ``port_delay_8`` (64.5 ps at SS, 35.4 ps at FF) above
 them. The step's decisions on a net whose extraction it drops are only
 as good as the placement estimate, which reads long clock wires short
 here (the tree stage's own estimate of the same wire was 61.7 ps at SS,
-derated). Taking ``port_delay_8`` out alone would leave them about
-+36 ps at SS and about +49 ps at FF.
+derated). Less ``port_delay_8``'s own delay, the three would lie about
++36 ps after the mean at SS and about +49 ps at FF; that subtraction
+leaves out the change of load on the wire, and taking the buffer out
+was not tried.
 
 The paths into the three registers need their late clock as the layout
 stands: setup at their data pins reads +25.3, +41.5 and +22.3 ps at SS

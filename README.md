@@ -56,7 +56,7 @@ reason from a report, a review or a failing test.
 | Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks pass; frozen, antenna, rebuilt and levels not applicable) in both; again in the eleventh pass with the 7.0 ns scan budgets (29 pass, setup +0.2 ps, hold +7.2 ps) | same runs; eleventh pass: `signoff run --record`, flow of commit 89769e2 (`runs/eleventh-pass.rst`) |
 | Engine power on the workload | none | 48.8 mW (SRAM power estimated) | same run |
 | Top setup slack at SS, routed | at least 0 | +1.7 ps (twelfth pass: +3.4 ps) | `signoff run`, thirteenth pass, build of commit ec8f3c7 (`runs/thirteenth-pass.rst`); twelfth pass: `signoff run --record`, build of commit 1145173 (`runs/twelfth-pass.rst`) |
-| Top hold slack, routed | at least 0 | +23.0 ps at SS, +14.5 ps at TT, +6.5 ps at FF, both modes, on the engines' views (twelfth pass: +13.1, +7.6, +1.85 ps; flat timing of the twelfth pass: +13.1 ps at SS, +1.8 ps at FF) | same runs; flat reading by `make own-checks` on the twelfth pass's build |
+| Top hold slack, routed | at least 0 | +23.0 ps at SS, +14.5 ps at TT, +6.5 ps at FF, both modes, on the engines' views (twelfth pass: +13.1, +7.6, +1.85 ps); flat timing +17.7 ps at SS and +4.8 ps at FF (twelfth pass: +13.1 and +1.8 ps) | same runs; flat readings by `make own-checks` on each pass's build and sign-off folder |
 | Top static IR drop | 1.0% of 2.5% | VDD 0.578%, VSS 0.558% | thirteenth pass's sign-off |
 | Top DRC | clean | pass | same run |
 | Top LVS, routing, RTL match, equivalence, gate-level bench, grid, mutants, parasitics, corners, macros | pass | pass | same run |
@@ -66,7 +66,7 @@ reason from a report, a review or a failing test.
 | Top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (29 checks pass; clocks open on the port skew at SS, TT and FF, which fails and stands in `signoff/pending`; frozen, antenna, rebuilt and faults not applicable) | same run |
 | Top clock skew across the engine pins | 109.6 ps (what the port budgets leave) | 47.8 to 116.1 ps into the engines at SS, 27.6 to 80.1 ps at FF; out of them 48.1 to 116.9 ps at SS, 44.2 to 101.3 ps at FF (fails at SS, open; twelfth pass: out of `u_engine3` 115.5 ps at SS; tenth pass: pass) | `make own-checks` on the thirteenth pass's build and sign-off folder (`runs/thirteenth-pass.rst`); twelfth pass: the same on its build, run in the next session (`runs/twelfth-pass.rst`) |
 | Engine cells | 27,000 estimate, 54,000 ceiling | 43,518 logic cells after synthesis (1.61 times the estimate) | CI run of commit 568796d |
-| Top cells (own logic) | 16,000 estimate, 32,000 ceiling | 36,849 logic cells after synthesis, over the ceiling (open) | CI run of commit 1145173 |
+| Top cells (own logic) | 16,000 estimate, 32,000 ceiling | 36,849 logic cells after synthesis, over the ceiling (open) | CI run of commit 17769cd |
 | Engine outline | about 1.6:1 | 160.5 x 100.4 um core, 164.9 x 104.8 um die | engine floorplan, commit 9a7b2ac |
 | Top outline | about 5:1, engines at most 12 um apart | 800.6 x 160.1 um core, 5.00:1, spine 55.4 um, 11.0 um between engines | top floorplan, commit 9a7b2ac |
 | Four-state simulation | no control output unknown after reset | passes at both levels | `make fourstate` in the clean `make signoff` clone (RTL frozen since ae9aa4c) |
@@ -136,8 +136,10 @@ Closed:
   (commits 6ecf57b and 4ad91d5): the tree stage feeds late port leaves
   from the net above their parent and delays early branches toward the
   mean (on the placed top, from 81.7 ps off the mean as built to within
-  34.9 ps), and the ECO stage brings them within 40 ps of it at SS and
-  FF on the routed extraction. The routed top still misses, below.
+  34.9 ps), and the ECO stage balances them again at SS and FF on the
+  detailed route's extraction, with the nets that it changes estimated
+  from placement (within 17.2 ps by that reading). The routed top still
+  misses, below.
 - Clock gates clocked later where their enable misses setup (the top's
   ECO and last fixes stages), with their registers, where the paths that
   those registers start have room and no port register lies below; and
