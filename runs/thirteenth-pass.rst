@@ -179,3 +179,32 @@ not traced.
 Not done in this pass: the standalone hand-off views (``make
 views-top``) were not written from this layout, and the sign-off ran
 without ``--record``.
+
+Excerpts
+--------
+
+The global route's congestion report (``global_route.log``), no overflow
+on any layer::
+
+  M2   1633582   305400   18.70%   0 / 0 / 0
+  M3   2083835   183505    8.81%   0 / 0 / 0
+  M4   1601933   237292   14.81%   0 / 0 / 0
+  M5   1583428    20404    1.29%   0 / 0 / 0
+  M6   1072870    89928    8.38%   0 / 0 / 0
+  Total 9039800  836531    9.25%   0 / 0 / 0
+
+The sign-off's worst setup path at SS (``timing/func/SS/setup.rpt``,
+times in ns, capture clock shortened), from
+``u_collector.beat_low[57]`` to
+``u_collector.g_rank[0].u_rank.key[6][1]``, whose ranked list's gate
+hangs below two of the tree stage's delay buffers and five of the tree
+builder's::
+
+      1.4921 ^ port_clkbuf_69184/Y (BUFx4_ASAP7_75t_L)
+      1.5155 ^ port_clkbuf_99187/Y (BUFx4_ASAP7_75t_L)
+      1.5372 ^ delaybuf_8_clk/Y (BUFx12_ASAP7_75t_L)   ... delaybuf_12_clk
+      1.6734 ^ u_collector.g_rank[0].u_rank.u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+      1.7632 ^ u_collector.g_rank[0].u_rank.key[6][1]$_DFFE_PP_/CLK
+      1.7718   data required time
+      1.7701   data arrival time
+      0.0017   slack (MET)
