@@ -224,6 +224,16 @@ Open:
   step's `add_clock_buffer` and the gate step) with the same lines;
   merging them changes that stage's inputs, so it waits for the next
   top run.
+- The top's ECO port step averages each corner's register arrivals
+  itself (`corner_arrivals`, `mean_offsets`), where the constraints'
+  `::clock_arrival::measure` gives the same means, and
+  `register_arrivals` and `branch_span` in `flow/honeyeater_vtx/procs.tcl`
+  are one-corner forms of the same walks. The tree stage's header says
+  the ECO stage balances them on the extracted wires, which holds only
+  for the nets that it leaves alone. The last fixes stage still reads
+  the ECO stage's procedures by parsing its file. Each waits for the
+  next top run, since editing them changes stages the layout was built
+  with.
 - The engines' hold margin at the top rests on one derate (0.90),
   calibrated on two paths of the eighth pass (-13.9 ps and -10.7 ps in
   the stage's timing against -14.4 ps and -10.2 ps flat); the other
