@@ -92,10 +92,14 @@ SOURCED_cts := flow/lib/scan.tcl flow/lib/balance.tcl flow/lib/feed.tcl flow/lib
 SOURCED_eco := flow/lib/feed.tcl flow/lib/leaves.tcl flow/lib/eco_procs.tcl
 SOURCED_eco_hold := flow/lib/eco_procs.tcl
 SOURCED_vt_swap := flow/lib/eco_procs.tcl
+SOURCED_port_fix := flow/lib/eco_procs.tcl flow/lib/eco_route.tcl
 SOURCED_eco_fix := flow/lib/eco_procs.tcl flow/lib/eco_route.tcl
-# and the scripts that a level's own steps of a stage source
+# and the scripts that a level's own steps of a stage source, with the
+# ECO stage's file, whose procedures the later stages read
 SOURCED_$(TOP)_cts := flow/$(TOP)/procs.tcl
 SOURCED_$(TOP)_eco := flow/$(TOP)/procs.tcl
+SOURCED_$(TOP)_port_fix := flow/lib/feed.tcl flow/$(TOP)/procs.tcl flow/$(TOP)/read_eco_procs.tcl flow/$(TOP)/eco.tcl
+SOURCED_$(TOP)_eco_fix := flow/$(TOP)/read_eco_procs.tcl flow/$(TOP)/eco.tcl
 define stage
 build/$(1)/$(3).stamp: build/$(1)/$(4).odb FORCE
 	@$$(STAMP) $$@ $$< $$(LIB_TCL) $(2) flow/$(1)/setup.tcl flow/lib/$(3).tcl $$(SOURCED_$(3)) $$(wildcard flow/$(1)/$(3).tcl) $$(SOURCED_$(1)_$(3)) $$(VIEWS_$(1))
@@ -118,7 +122,8 @@ $(call stage,$(1),$(2),detail_route,global_route)
 $(call stage,$(1),$(2),eco,detail_route)
 $(call stage,$(1),$(2),eco_hold,eco)
 $(call stage,$(1),$(2),vt_swap,eco_hold)
-$(call stage,$(1),$(2),eco_fix,vt_swap)
+$(call stage,$(1),$(2),port_fix,vt_swap)
+$(call stage,$(1),$(2),eco_fix,port_fix)
 $(call stage,$(1),$(2),final,eco_fix)
 
 # The final stage writes its DEF and netlist with the database. The GDS

@@ -1,26 +1,9 @@
 # Top's own last fixes, sourced by flow/lib/eco_fix.tcl where setup
 # misses, with every placed cell locked, ahead of its slew and hold repair
 
-# The ECO stage's procedures (flow/honeyeater_vtx/eco.tcl) are read
-# from that file alone, without its steps, for the gate step below
-set channel [open [file join flow $::env(BLOCK) eco.tcl]]
-set text [read $channel]
-close $channel
-set command ""
-set gate_procs 0
-foreach line [split $text "\n"] {
-  append command $line "\n"
-  if {[info complete $command]} {
-    if {[string match "proc *" $command]} {
-      eval $command
-      incr gate_procs
-    }
-    set command ""
-  }
-}
-if {[info commands delay_late_gates] eq ""} {
-  error "eco_fix: no delay_late_gates among the $gate_procs procedures of the ECO steps"
-}
+# The ECO stage's procedures for the gate step below
+source flow/honeyeater_vtx/read_eco_procs.tcl
+read_eco_procs {delay_late_gates}
 # The ECO stage's buffers hold the names gate_clkbuf_N; these take
 # fix_gate_clkbuf_N
 proc delay_late_gates [info args delay_late_gates] \

@@ -1,5 +1,6 @@
-# Last slew and hold repair on the threshold-swapped database, keeping
-# the wires of every net that it does not change
+# Last slew and hold repair on the clock fixes' database (the
+# threshold-swapped database where a level has no clock fixes of its
+# own), keeping the wires of every net that it does not change
 #
 # The last hold repair routes every signal net again, and that route can
 # leave a pin over the slew limit that no later stage sees: on the eighth
@@ -30,33 +31,18 @@
 # database). Setup keeps the views as they are.
 
 # A level with no hold miss (on the derated arcs), no pin over the slew
-# limit and no setup miss for its own fixes keeps the threshold swaps'
+# limit and no setup miss for its own fixes keeps the clock fixes'
 # database as it is, byte for byte.
 
 source flow/lib/common.tcl
 source flow/lib/eco_procs.tcl
 source flow/lib/eco_route.tcl
-# Loaded as load_routed_stage loads a stage, with the threshold swaps'
-# database on the last hold repair's extraction: the swaps keep every
-# wire and write no extraction of their own, and that stage timed them
-# on the same file. Its procedures and the shared setup stay unchanged,
-# since every stage that sources them is stamped with them. A new
-# session that only routes loads the database that the first one wrote.
-set ::clock_tree_built 1
-set ::loaded_corners {slow fast}
-read_views $::loaded_corners
-set resume [resume_database]
-read_db [expr {$resume eq "" ? [file join $build_dir vt_swap.odb] : $resume}]
-set_wire_parasitics
-read_stage_spef eco_hold
-read_constraints func
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-set ::sta_gated_clock_checks_enabled 1
-set ::sta_recovery_removal_checks_enabled 1
-apply_dont_use
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-time_scan_port_hold
+# The clock fixes' database on their extraction (the last hold repair's,
+# copied, where they change nothing: the threshold swaps keep every wire
+# and write no extraction of their own). Its procedures and the shared
+# setup stay unchanged, since every stage that sources them is stamped
+# with them.
+set resume [load_resumable_stage port_fix port_fix]
 
 set hard_block_hold_derate 0.90
 if {[llength $hard_blocks]} {
@@ -83,9 +69,8 @@ if {$resume eq ""} {
   set level_fix_script [file join flow $::env(BLOCK) eco_fix.tcl]
   set level_fix [expr {[file exists $level_fix_script] && [sta::worst_slack -max] < 0}]
   if {$hold >= 0 && $slew_violations == 0 && !$level_fix} {
-    file copy -force [file join $build_dir vt_swap.odb] [file join $build_dir eco_fix.odb]
-    file mtime [file join $build_dir eco_fix.odb] [clock seconds]
-    puts "eco_fix: kept the threshold swaps' database"
+    keep_stage_files [list [file join $build_dir port_fix.odb] [file join $build_dir eco_fix.odb]]
+    puts "eco_fix: kept the clock fixes' database"
     exit
   }
 
@@ -105,21 +90,9 @@ if {$resume eq ""} {
   set changed [changed_cells]
   puts "eco_fix: [llength $changed] cells new, resized or moved"
 
-  # Route the changed nets and the signal nets of the cells beside the
-  # changed ones; every other net keeps its wires
-  take_wires_off changed
-  global_route -end_incremental -congestion_report_file [file join $report_dir eco_fix_congestion.rpt]
-
-  # Route in a new session, so that a route stopped on a pin without an
-  # access point starts again in a session of its own
-  route_in_new_sessions eco_fix [info script]
+  route_changed_nets eco_fix [info script]
 }
-route_session [file join $report_dir eco_fix_drc.rpt] $resume
-save_stage eco_fix
-
-# Report on the new extraction
-annotate_routed eco_fix
-report_stage eco_fix
+finish_routed_stage eco_fix $resume
 puts [format "eco_fix: hold %.1f ps (hard blocks' arcs derated), %d pins over the slew limit after the route" \
   [sta::worst_slack -min] [sta::max_slew_violation_count]]
 report_check_types -max_slew -violators

@@ -18,6 +18,41 @@ proc resume_database {} {
   return ""
 }
 
+# Load a routed stage's database, or in a new session of this stage the
+# database that its first session wrote, as load_routed_stage loads a
+# stage, on the extraction of spef_stage, with the scan ports' hold timed
+# and the routing layers set. Returns the database routed from in a new
+# session, or "" in the first.
+proc load_resumable_stage {stage spef_stage} {
+  set ::clock_tree_built 1
+  set ::loaded_corners {slow fast}
+  read_views $::loaded_corners
+  set resume [resume_database]
+  read_db [expr {$resume eq "" ? [file join $::build_dir $stage.odb] : $resume}]
+  set_wire_parasitics
+  read_stage_spef $spef_stage
+  read_constraints func
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  set ::sta_gated_clock_checks_enabled 1
+  set ::sta_recovery_removal_checks_enabled 1
+  apply_dont_use
+  set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
+  time_scan_port_hold
+  return $resume
+}
+
+# Copy a stage's database and extraction to the next stage's names, each
+# copy dated now: a copy keeps its source's date, older than the next
+# stage's stamp, and make then ran that stage again on every call (the
+# sixth pass's clean engine)
+proc keep_stage_files {pairs} {
+  foreach {source target} $pairs {
+    file copy -force $source $target
+    file mtime $target [clock seconds]
+  }
+}
+
 # Write the database and route it in new sessions of the stage's script,
 # each ending with status 3 when the router stops on a pin without an
 # access point; end this session with the last one's status
@@ -73,4 +108,23 @@ proc route_session {report resume} {
   }
   write_db $resume
   exit 3
+}
+
+# Route the changed nets and the signal nets of the cells beside the
+# changed ones, every other net keeping its wires, in new sessions of the
+# stage's script, so that a route stopped on a pin without an access
+# point starts again in a session of its own
+proc route_changed_nets {stage script} {
+  take_wires_off changed
+  global_route -end_incremental -congestion_report_file [file join $::report_dir ${stage}_congestion.rpt]
+  route_in_new_sessions $stage $script
+}
+
+# In a new session of the stage: route, save the stage, extract the new
+# wires into every loaded corner and report on them
+proc finish_routed_stage {stage resume} {
+  route_session [file join $::report_dir ${stage}_drc.rpt] $resume
+  save_stage $stage
+  annotate_routed $stage
+  report_stage $stage
 }
