@@ -108,6 +108,16 @@ build/$(1)/$(3).odb: build/$(1)/$(3).stamp
 	$$(call openroad,$(1),flow/lib/$(3).tcl,build/$(1)/$(3).log)
 endef
 
+# The last fixes again, on their own route's extraction, by the same
+# script and with the same inputs: $(call refix_stage,BLOCK,SDC)
+define refix_stage
+build/$(1)/eco_refix.stamp: build/$(1)/eco_fix.odb FORCE
+	@$$(STAMP) $$@ $$< $$(LIB_TCL) $(2) flow/$(1)/setup.tcl flow/lib/eco_fix.tcl $$(SOURCED_eco_fix) $$(wildcard flow/$(1)/eco_fix.tcl) $$(SOURCED_$(1)_eco_fix) $$(VIEWS_$(1))
+
+build/$(1)/eco_refix.odb: build/$(1)/eco_refix.stamp
+	$$(call openroad,$(1),flow/lib/eco_fix.tcl,build/$(1)/eco_refix.log,FIX_STAGE=eco_refix FIX_SOURCE=eco_fix)
+endef
+
 # Clock tree, repair, routing and fill, then the layout streamed with
 # every cell's GDS: $(call backend,BLOCK,SDC,BLOCK_GDS)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -124,7 +134,8 @@ $(call stage,$(1),$(2),eco_hold,eco)
 $(call stage,$(1),$(2),vt_swap,eco_hold)
 $(call stage,$(1),$(2),port_fix,vt_swap)
 $(call stage,$(1),$(2),eco_fix,port_fix)
-$(call stage,$(1),$(2),final,eco_fix)
+$(call refix_stage,$(1),$(2))
+$(call stage,$(1),$(2),final,eco_refix)
 
 # The final stage writes its DEF and netlist with the database. The GDS
 # names the database too: with the DEF alone as its prerequisite, make

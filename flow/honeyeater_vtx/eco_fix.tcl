@@ -1,13 +1,15 @@
-# Top's own last fixes, sourced by flow/lib/eco_fix.tcl where setup
-# misses, with every placed cell locked, ahead of its slew and hold repair
+# Top's own last fixes, sourced by flow/lib/eco_fix.tcl (in both of its
+# runs) where setup misses, with every placed cell locked, ahead of its
+# slew and hold repair
 
 # The ECO stage's procedures for the gate step below
 source flow/honeyeater_vtx/read_eco_procs.tcl
 read_eco_procs {delay_late_gates}
 # The ECO stage's buffers hold the names gate_clkbuf_N; these take
-# fix_gate_clkbuf_N
+# fix_gate_clkbuf_N in the last fixes and refix_gate_clkbuf_N in their
+# second run
 proc delay_late_gates [info args delay_late_gates] \
-  [string map {gate_clkbuf_ fix_gate_clkbuf_} [info body delay_late_gates]]
+  [string map [list gate_clkbuf_ [string map {eco_ ""} $fix_stage]_gate_clkbuf_] [info body delay_late_gates]]
 
 # Hold buffers that a path missing setup no longer needs are taken out.
 # Hold repair at earlier stages timed the ports against reference

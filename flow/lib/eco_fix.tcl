@@ -1,6 +1,7 @@
 # Last slew and hold repair on the clock fixes' database (the
 # threshold-swapped database where a level has no clock fixes of its
-# own), keeping the wires of every net that it does not change
+# own), and again on its own route, keeping the wires of every net that
+# it does not change
 #
 # The last hold repair routes every signal net again, and that route can
 # leave a pin over the slew limit that no later stage sees: on the eighth
@@ -31,8 +32,8 @@
 # database). Setup keeps the views as they are.
 
 # A level with no hold miss (on the derated arcs), no pin over the slew
-# limit and no setup miss for its own fixes keeps the clock fixes'
-# database as it is, byte for byte.
+# limit and no setup miss for its own fixes keeps its source stage's
+# database and extraction as they are, byte for byte.
 
 source flow/lib/common.tcl
 source flow/lib/eco_procs.tcl
@@ -42,17 +43,34 @@ source flow/lib/eco_route.tcl
 # and write no extraction of their own). Its procedures and the shared
 # setup stay unchanged, since every stage that sources them is stamped
 # with them.
-set resume [load_resumable_stage port_fix port_fix]
+#
+# The same script runs twice: as the last fixes (eco_fix, on the clock
+# fixes' database) and again on the last fixes' own route (eco_refix, on
+# eco_fix's database and extraction), named by FIX_STAGE and FIX_SOURCE.
+# The last fixes' clock-gate delays and hold repair time the new clock
+# buffers' nets on placement estimates, which read clock wires short: on
+# the fourteenth pass's top the gate delay of link 0's track FIFO left
+# hold at +5.4 ps before the route and -6.2 ps at FF after it, on scan
+# paths into that FIFO. The second run repairs what the route left, on
+# the routed wires, and keeps its source's database where nothing is
+# left.
+set fix_stage eco_fix
+set fix_source port_fix
+if {[info exists ::env(FIX_STAGE)]} {
+  set fix_stage $::env(FIX_STAGE)
+  set fix_source $::env(FIX_SOURCE)
+}
+set resume [load_resumable_stage $fix_source $fix_source]
 
 set hard_block_hold_derate 0.90
 if {[llength $hard_blocks]} {
   foreach hard_block $hard_blocks {
     set_timing_derate -early -cell_delay $hard_block_hold_derate [get_lib_cells */$hard_block]
   }
-  puts "eco_fix: hard blocks' arcs derated by $hard_block_hold_derate on the early side"
+  puts "$fix_stage: hard blocks' arcs derated by $hard_block_hold_derate on the early side"
 }
 if {$resume eq ""} {
-  report_stage eco_fix_start
+  report_stage ${fix_stage}_start
 
   # The same share of the slew limit as the last hold repair leaves to the
   # routes (280 ps against 320 ps), and a hold margin for the new routes of
@@ -62,15 +80,16 @@ if {$resume eq ""} {
   set fix_hold_margin 5
   set hold [sta::worst_slack -min]
   set slew_violations [sta::max_slew_violation_count]
-  puts [format "eco_fix: hold %.1f ps, %d pins over the slew limit" $hold $slew_violations]
+  puts [format "%s: hold %.1f ps, %d pins over the slew limit" $fix_stage $hold $slew_violations]
   report_check_types -max_slew -violators
   # A level's own last fixes (flow/LEVEL/eco_fix.tcl) run where setup
   # misses; a level without them keeps the stage as above
   set level_fix_script [file join flow $::env(BLOCK) eco_fix.tcl]
   set level_fix [expr {[file exists $level_fix_script] && [sta::worst_slack -max] < 0}]
   if {$hold >= 0 && $slew_violations == 0 && !$level_fix} {
-    keep_stage_files [list [file join $build_dir port_fix.odb] [file join $build_dir eco_fix.odb]]
-    puts "eco_fix: kept the clock fixes' database"
+    keep_stage_files [list [file join $build_dir $fix_source.odb] [file join $build_dir $fix_stage.odb] \
+                        [stage_spef $fix_source] [file join $build_dir $fix_stage.spef]]
+    puts "$fix_stage: kept the $fix_source stage's database and extraction"
     exit
   }
 
@@ -86,13 +105,13 @@ if {$resume eq ""} {
   legalize_changes 1
   check_placement -verbose
   global_connect
-  report_stage eco_fix_repair
+  report_stage ${fix_stage}_repair
   set changed [changed_cells]
-  puts "eco_fix: [llength $changed] cells new, resized or moved"
+  puts "$fix_stage: [llength $changed] cells new, resized or moved"
 
-  route_changed_nets eco_fix [info script]
+  route_changed_nets $fix_stage [info script]
 }
-finish_routed_stage eco_fix $resume
-puts [format "eco_fix: hold %.1f ps (hard blocks' arcs derated), %d pins over the slew limit after the route" \
-  [sta::worst_slack -min] [sta::max_slew_violation_count]]
+finish_routed_stage $fix_stage $resume
+puts [format "%s: hold %.1f ps (hard blocks' arcs derated), %d pins over the slew limit after the route" \
+  $fix_stage [sta::worst_slack -min] [sta::max_slew_violation_count]]
 report_check_types -max_slew -violators

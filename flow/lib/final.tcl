@@ -1,7 +1,7 @@
 # Fill and final views
 
 source flow/lib/common.tcl
-load_stage eco_fix
+load_stage eco_refix
 
 # Fill every gap in the rows, with fillers of each threshold flavour so
 # that every implant region can be filled
