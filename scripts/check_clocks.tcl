@@ -9,7 +9,43 @@ proc fail {key message} {
 }
 
 source scripts/flat_design.tcl
+
+# Record the setup uncertainty that the constraints give clk, for the
+# boundary skew below. Sign-off writes the effective constraints in ns.
+set setup_uncertainties {}
+rename set_clock_uncertainty constraints_set_clock_uncertainty
+proc set_clock_uncertainty {args} {
+  set value ""
+  set setup 1
+  foreach arg $args {
+    if {$arg eq "-hold"} {
+      set setup 0
+    } elseif {$value eq "" && [string is double -strict $arg]} {
+      set value $arg
+    }
+  }
+  if {$setup && $value ne ""} {
+    lappend ::setup_uncertainties [list [lindex $args end] $value]
+  }
+  constraints_set_clock_uncertainty {*}$args
+}
 read_mode func
+rename set_clock_uncertainty ""
+rename constraints_set_clock_uncertainty set_clock_uncertainty
+set clk_uncertainty ""
+foreach entry $setup_uncertainties {
+  lassign $entry target value
+  if {$target in {clk {[get_clocks clk]} {[get_clocks {clk}]}}} {
+    if {$clk_uncertainty ne ""} {
+      cannot_read "the constraints set the setup uncertainty of clk more than once"
+    }
+    set clk_uncertainty [expr {$value * 1e-9}]
+  }
+}
+if {$clk_uncertainty eq ""} {
+  cannot_read "the constraints set no setup uncertainty on clk"
+}
+puts [format "%s: the constraints give clk %.1f ps of setup uncertainty" $check [expr {$clk_uncertainty * 1e12}]]
 puts "$check: clock arrivals in mode func at $corner"
 
 # Of the 1,009.6 ps that uncertainty leaves of the period, the engine's
@@ -124,9 +160,16 @@ foreach engine $engines {
 }
 
 # Measure the skew on every path across an engine's pins, with OCV and
-# less the common path pessimism, as the timer applies it to setup
+# less the common path pessimism, as the timer applies it to setup.
+# OpenSTA's clk_skew of a setup path also counts the setup uncertainty in
+# (the target's uncertainty, which the slack takes off the required
+# time), and the 109.6 ps are what is left after that uncertainty, so
+# clk's setup uncertainty, as the constraints set it, comes off the skew
+# again here. The worst skew with the uncertainty counted in is reported
+# beside it.
 foreach engine $engines {
   set skews {}
+  set with_uncertainty {}
   set ends {}
   foreach end [find_timing_paths -path_delay max -through [get_pins $engine/*] -group_path_count 100000 \
       -endpoint_path_count 1 -unique_paths_to_endpoint] {
@@ -142,8 +185,12 @@ foreach engine $engines {
     if {[region $relay] ne "top"} {
       continue
     }
-    set skew [picoseconds [$end clk_skew]]
+    if {[get_name [$end target_clk]] ne "clk" || [get_name [get_property $end startpoint_clock]] ne "clk"} {
+      cannot_read "the path from $start to $finish is not timed from clk to clk"
+    }
+    set skew [picoseconds [expr {[$end clk_skew] - $clk_uncertainty}]]
     dict lappend skews $direction $skew
+    dict lappend with_uncertainty $direction [picoseconds [$end clk_skew]]
     if {![dict exists $ends $direction] || $skew > [lindex [dict get $ends $direction] 0]} {
       dict set ends $direction [list $skew $start $finish]
     }
@@ -154,8 +201,9 @@ foreach engine $engines {
     }
     lassign [statistics [dict get $skews $direction]] count least average most
     lassign [dict get $ends $direction] skew start finish
-    puts [format "%s: %s paths %s %s: %d, skew %.1f to %.1f ps, limit %.1f ps" \
-      $check [string map {_ { }} $direction] $engine $corner $count $least $most $boundary_skew_limit]
+    set counted [tcl::mathfunc::max {*}[dict get $with_uncertainty $direction]]
+    puts [format "%s: %s paths %s %s: %d, skew %.1f to %.1f ps, limit %.1f ps (at most %.1f ps with the setup uncertainty counted in)" \
+      $check [string map {_ { }} $direction] $engine $corner $count $least $most $boundary_skew_limit $counted]
     puts "$check:   worst from $start to $finish"
     if {$most > $boundary_skew_limit} {
       fail boundary_$corner [format "the skew from %s to %s is %.1f ps, over %.1f ps" $start $finish $most $boundary_skew_limit]

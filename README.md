@@ -314,7 +314,7 @@ Other targets:
 
 | Target | Does |
 |---|---|
-| `make engine` | `vtx_engine` from synthesis to GDS: floorplan, grid, placement, clock tree, repair, routing, ECO stage, last hold and slew repair on the routed wires, threshold swaps, last slew and hold fixes that keep the other wires, fill, stream, and its abstract (LEF, Liberty at SS, TT and FF) |
+| `make engine` | `vtx_engine` from synthesis to GDS: floorplan, grid, placement, clock tree, repair, routing, ECO stage, last hold and slew repair on the routed wires, threshold swaps, a level's own clock fixes decided on the routed wires (the top's port registers; the engine has none), last slew and hold fixes that keep the other wires, run again on their own route, fill, stream, and its abstract (LEF, Liberty at SS, TT and FF) |
 | `make top` | The same for `honeyeater_vtx`, laid out on the routed engine's views and streamed with its GDS |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on both, then the own checks and simulations below; each stage's time goes to `build/LEVEL/stage_times.txt`. `SIGNOFF_FLAGS=--record` renews the levels' rows of `runs/signoff.csv` |
 | `make views` | Hand-off views of both levels under `build/views/` (`make views-engine`, `make views-top` for one), with standalone constraints per mode and corner, each read back from its folder |
