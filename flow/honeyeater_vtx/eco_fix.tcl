@@ -1,5 +1,5 @@
 # Top's own last fixes, sourced by flow/lib/eco_fix.tcl (in both of its
-# runs) where setup misses, with every placed cell locked, ahead of its
+# runs) where setup lies under its target, with every placed cell locked, ahead of its
 # slew and hold repair
 
 # The ECO stage's procedures for the gate step below
@@ -11,25 +11,63 @@ read_eco_procs {delay_late_gates}
 proc delay_late_gates [info args delay_late_gates] \
   [string map [list gate_clkbuf_ [string map {eco_ ""} $fix_stage]_gate_clkbuf_] [info body delay_late_gates]]
 
-# Hold buffers that a path missing setup no longer needs are taken out.
-# Hold repair at earlier stages timed the ports against reference
-# registers and clock trees that later stages moved, and on the twelfth
-# pass's top the path from trk0_tdata[60] to
+# Hold buffers that a path under the setup target no longer needs are
+# taken out. Hold repair at earlier stages timed the ports against
+# reference registers and clock trees that later stages moved, and on the
+# twelfth pass's top the path from trk0_tdata[60] to
 # g_link[0].u_link_rx.main_data[60] ran through 13 of them (about 380 ps
-# at SS) and missed setup by 0.46 ps. A hold
-# buffer on the worst path to an endpoint under the setup target goes
-# where the hold slack through its output, less its delay at SS (the
-# larger of the two corners' delays), keeps the hold margin; each round
-# takes at most one a path, the one with the most hold to spare, and
-# reads the timing that the last one left.
-proc buffer_delay {inst} {
+# at SS) and missed setup by 0.46 ps. A hold buffer on the worst path to
+# an endpoint under the setup target goes where, at each corner, the hold
+# slack through its output less the buffer's delay at that corner keeps
+# the hold margin; each round takes at most one a path, the one with the
+# most hold to spare, and reads the timing that the last one left.
+#
+# The delay at the fast corner is the earliest arrivals' difference,
+# and at the slow corner the latest arrivals' (the late-derated delay,
+# more than the early one that hold sees). Taking the slow delay from the
+# fast corner's hold slack kept every buffer on the fourteenth pass's
+# top: through hold11818 on the path from trk3_tvalid to
+# g_link[3].u_link_rx.main_data[35], sign-off read hold +35.1 ps at FF
+# and +100.1 ps at SS, against the buffer's 11.6 ps at FF and 24.9 ps at
+# SS, and the path missed setup at SS by 0.9 ps.
+proc buffer_delay {inst side} {
   set name [get_full_name $inst]
   set delay 0
   foreach edge {rise fall} {
-    set delay [expr {max($delay, [get_property [get_pins $name/Y] arrival_max_$edge] -
-      [get_property [get_pins $name/A] arrival_max_$edge])}]
+    set delay [expr {max($delay, [get_property [get_pins $name/Y] arrival_${side}_$edge] -
+      [get_property [get_pins $name/A] arrival_${side}_$edge])}]
   }
   return $delay
+}
+# Hold slack in ps at one corner of the worst path through a pin, or ""
+# where no hold path runs through it
+proc corner_hold_slack {pin corner} {
+  set worst ""
+  foreach end [find_timing_paths -path_delay min -through $pin -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+    set slack [expr {[$end slack] * 1e12}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+# Hold to spare after taking a buffer out: the least over the corners of
+# its output's hold slack less its delay, less the margin; "" where a
+# corner gives no hold path
+proc hold_spare {pin inst hold_margin} {
+  set spare ""
+  foreach corner $::loaded_corners {
+    set slack [corner_hold_slack $pin $corner]
+    if {$slack eq ""} {
+      return ""
+    }
+    set side [expr {$corner eq "fast" ? "min" : "max"}]
+    set left [expr {$slack - [buffer_delay $inst $side] - $hold_margin}]
+    if {$spare eq "" || $left < $spare} {
+      set spare $left
+    }
+  }
+  return $spare
 }
 proc remove_hold_buffer {db_inst} {
   set input [[$db_inst findITerm A] getNet]
@@ -76,8 +114,8 @@ proc trim_hold_buffers {setup_target hold_margin rounds} {
             [[[$db_inst findITerm Y] getNet] getBTermCount] > 0} {
           continue
         }
-        set spare [expr {[get_property $pin slack_min] - [buffer_delay $inst] - $hold_margin}]
-        if {$spare >= 0 && ($best eq "" || $spare > $best_spare)} {
+        set spare [hold_spare $pin $inst $hold_margin]
+        if {$spare ne "" && $spare >= 0 && ($best eq "" || $spare > $best_spare)} {
           set best $db_inst
           set best_spare $spare
         }
@@ -100,7 +138,7 @@ proc trim_hold_buffers {setup_target hold_margin rounds} {
   puts [format "eco: took out %d hold buffers, setup now %.1f ps, hold %.1f ps" $removed \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 }
-trim_hold_buffers 5 10 8
+trim_hold_buffers $fix_setup_target 10 8
 
 # Clock gates whose enable still misses setup are then clocked later by
 # the ECO stage's step. On the twelfth pass's top the threshold swaps

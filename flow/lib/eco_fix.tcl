@@ -32,7 +32,7 @@
 # database). Setup keeps the views as they are.
 
 # A level with no hold miss (on the derated arcs), no pin over the slew
-# limit and no setup miss for its own fixes keeps its source stage's
+# limit and no setup under its own fixes' target keeps its source stage's
 # database and extraction as they are, byte for byte.
 
 source flow/lib/common.tcl
@@ -83,9 +83,15 @@ if {$resume eq ""} {
   puts [format "%s: hold %.1f ps, %d pins over the slew limit" $fix_stage $hold $slew_violations]
   report_check_types -max_slew -violators
   # A level's own last fixes (flow/LEVEL/eco_fix.tcl) run where setup
-  # misses; a level without them keeps the stage as above
+  # lies under the setup target; a level without them keeps the stage as
+  # above. The target covers the difference between this stage's timing
+  # and sign-off's: on the fourteenth pass's top this stage's second run
+  # read +1.1 ps of setup at SS into g_link[3].u_link_rx.main_data[35]
+  # and kept its source, and sign-off read -0.9 ps there (the same
+  # required time, an arrival 2.0 ps later on its own extraction).
+  set fix_setup_target 5.0
   set level_fix_script [file join flow $::env(BLOCK) eco_fix.tcl]
-  set level_fix [expr {[file exists $level_fix_script] && [sta::worst_slack -max] < 0}]
+  set level_fix [expr {[file exists $level_fix_script] && [sta::worst_slack -max] < $fix_setup_target}]
   if {$hold >= 0 && $slew_violations == 0 && !$level_fix} {
     keep_stage_files [list [file join $build_dir $fix_source.odb] [file join $build_dir $fix_stage.odb] \
                         [stage_spef $fix_source] [file join $build_dir $fix_stage.spef]]
