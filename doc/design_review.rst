@@ -149,10 +149,11 @@ model" passed at commit b6d27cd.
        clock arrival. The top's tree balances the engine's insertion delay.
      - ``make flat-timing`` and ``make clock-report`` (parts of ``make
        own-checks``) across both levels at SS and FF
-     - Done. On the tenth pass's routed top, flat timing meets setup and
-       hold across the engine pins in both modes, and the skew across
-       them reads at most 107.1 ps at SS against the 109.6 ps that the
-       budgets leave (``runs/tenth-pass.rst``)
+     - Done. On the fifteenth pass's routed top, flat timing meets setup
+       and hold across the engine pins in both modes, and the skew across
+       them, less the setup uncertainty, reads at most 87.0 ps at SS and
+       71.4 ps at FF against the 109.6 ps that the budgets leave after
+       that uncertainty (``runs/fifteenth-pass.rst``)
    * - R13
      - Tracks A, X, Y arrive in that order. A is in quadrant 0 near the edge
        and is copied to quadrant 1, and X and Y are well inside quadrant 1.

@@ -87,6 +87,13 @@ Run                     Commit  Level           Stage     WNS (ps)  TNS (ps) Hol
 :doc:`thirteenth-pass`  ec8f3c7 top             det. rt.  -104.4    -1,141   -45.7   0        0       -
 :doc:`thirteenth-pass`  ec8f3c7 top             routed    -103.4    -148.2   -62.1   0        0       -
 :doc:`thirteenth-pass`  ec8f3c7 top             routed    +1.7      0        +5.4    0        0       -
+:doc:`fourteenth-pass`  abb5b41 top             routed    -55.8     -145.2   +8.1    0        0       -
+:doc:`fourteenth-pass`  14e4bdc top             routed    +1.7      0        -6.2    0        0       -
+:doc:`fourteenth-pass`  14e4bdc top             routed    +1.1      0        +5.1    0        0       -
+:doc:`fourteenth-pass`  14e4bdc top             sign-off  -0.9      -0.9     +5.1    0        0       -
+:doc:`fifteenth-pass`   b031906 top             routed    +6.5      0        -6.2    0        0       -
+:doc:`fifteenth-pass`   b031906 top             routed    +6.0      0        +5.1    0        0       -
+:doc:`fifteenth-pass`   b031906 top             sign-off  +3.9      0        +5.1    0        0       -
 ======================= ======= =============== ========= ========= ======== ======= ======== ======= ===============
 
 Sign-off rows are the sign-off command's figures on the routed layout,
@@ -152,6 +159,14 @@ placed database with the flow of commit ec8f3c7: the tree stage, the
 global and detailed routes, the ECO stage's own reading after its route
 and the last fixes stage's (hold with the engines' arcs at 0.90 on the
 early side).
+The fourteenth-pass rows take the thirteenth pass's top on from its
+threshold swaps: the clock fixes stage (commit abb5b41), the last fixes
+and their second run on their own route (commit 14e4bdc), each the
+stage's own reading after its route (hold with the engines' arcs at 0.90
+on the early side), and the sign-off run. The fifteenth-pass rows take it
+on from those clock fixes with the last fixes of commit b031906: both
+runs' own readings after their routes, and the sign-off run (SIGNOFF
+PASS).
 
 The engine row of commit a999a44
 was placed with a working copy of ``flow/vtx_engine/floorplan.tcl`` that

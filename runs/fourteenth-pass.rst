@@ -6,7 +6,7 @@ threshold-swapped database (build of commit ec8f3c7, every earlier
 stage kept) through two new stages: the clock fixes (commit abb5b41,
 ``flow/lib/port_fix.tcl`` with the top's steps in
 ``flow/honeyeater_vtx/port_fix.tcl``) and a second run of the last fixes
-on their own route (commit e7616ff, stage ``eco_refix``). All stages ran
+on their own route (commit 14e4bdc, stage ``eco_refix``). All stages ran
 at 12 threads (``make top THREADS=12``, 04:57 to 07:41 UTC on
 2026-12-29), with the engine's views held as built in the eleventh pass
 (``make ... -o`` on the engine's views and GDS).

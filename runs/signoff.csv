@@ -1,15 +1,15 @@
 name,figure,value
 honeyeater_vtx,bench_event_cycles,394
-honeyeater_vtx,cell_area_um2,7844.19
+honeyeater_vtx,cell_area_um2,7844.11
 honeyeater_vtx,core_area_um2,128176
 honeyeater_vtx,die_area_um2,132345
 honeyeater_vtx,excepted_endpoints,396
 honeyeater_vtx,exceptions,11
-honeyeater_vtx,hold_slack_ns,0.005064
+honeyeater_vtx,hold_slack_ns,0.005075
 honeyeater_vtx,max_delays_ns,3
 honeyeater_vtx,period_ns,1.0396
 honeyeater_vtx,power_mw,231.486
-honeyeater_vtx,setup_slack_ns,-0.000888
+honeyeater_vtx,setup_slack_ns,0.003879
 honeyeater_vtx,synth_cells,39397
 honeyeater_vtx,timed_endpoints,38306
 honeyeater_vtx,wire_length_um,485456

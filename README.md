@@ -15,20 +15,19 @@ The placed quadrant engine (run of the files of commit 568796d): one chi-square 
 its two vertex stores and reciprocal table, and the three track stores on the
 south edge, with every port on the north edge.
 
-**Status: not signed off.** The engine is signed off (SIGNOFF PASS,
-eleventh pass, flow of commit 89769e2: setup +0.2 ps at SS, hold +7.2 ps
-at FF, the scan ports' 7.0 ns budgets met). The top of the thirteenth
-pass (`runs/thirteenth-pass.rst`, build of commit ec8f3c7, laid out
-again from its placement with the port registers balanced against the
-clock's mean arrival) passes every sign-off check but one: setup
-+1.7 ps at SS, hold +6.5 ps at FF, DRC, LVS, IR drop, slew and the scan
-budgets pass, and the clock check fails because 3 of its 602 port
-registers (`vtx_tlast` and two collector registers on one leaf) lie
-100.1, 90.7 and 84.2 ps after the clock's mean arrival at SS, TT and
-FF, against 51.98 ps (SIGNOFF OPEN, with the three corners in
-`signoff/pending`); every other port register lies within 37.0 ps of
-it. This is worse than the twelfth pass (55.9 to 56.7 ps). What each
-level misses stands in `signoff/pending` and below.
+**Status: both levels pass sign-off; the design is not handed off.**
+The engine is signed off (SIGNOFF PASS, eleventh pass, flow of commit
+89769e2: setup +0.2 ps at SS, hold +7.2 ps at FF, the scan ports' 7.0 ns
+budgets met). The top of the fifteenth pass (`runs/fifteenth-pass.rst`,
+build of commit b031906 on the eleventh pass's engine) passes sign-off
+(SIGNOFF PASS): setup +3.9 ps at SS, hold +5.1 ps at FF, its 602 port
+registers within 28.1, 25.6 and 23.5 ps of the clock's mean arrival at
+SS, TT and FF against 51.98 ps, DRC, LVS, IR drop, slew and the scan
+budgets. Of the project's own checks on that layout, flat timing, the
+clock check across the engine pins, the IR sum, the floorplans and scan
+shift pass; the top's cell count stays over its planned ceiling
+(`signoff/pending`). ECO revisions are not started. What each level
+misses stands in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -55,31 +54,31 @@ reason from a report, a review or a failing test.
 | Engine clock tree | the limits' | port registers within 13.6 ps of their mean; clock-pin slew 44.75 ps at TT against 60 ps (third pass: 13.5 ps, 47.5 ps) | same runs |
 | Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks pass; frozen, antenna, rebuilt and levels not applicable) in both; again in the eleventh pass with the 7.0 ns scan budgets (29 pass, setup +0.2 ps, hold +7.2 ps) | same runs; eleventh pass: `signoff run --record`, flow of commit 89769e2 (`runs/eleventh-pass.rst`) |
 | Engine power on the workload | none | 48.8 mW (SRAM power estimated) | same run |
-| Top setup slack at SS, routed | at least 0 | +1.7 ps (twelfth pass: +3.4 ps) | `signoff run`, thirteenth pass, build of commit ec8f3c7 (`runs/thirteenth-pass.rst`); twelfth pass: `signoff run --record`, build of commit 1145173 (`runs/twelfth-pass.rst`) |
-| Top hold slack, routed | at least 0 | +23.0 ps at SS, +14.5 ps at TT, +6.5 ps at FF, both modes, on the engines' views (twelfth pass: +13.1, +7.6, +1.85 ps); flat timing +17.7 ps at SS and +4.8 ps at FF (twelfth pass: +13.1 and +1.8 ps) | same runs; flat readings by `make own-checks` on each pass's build and sign-off folder |
-| Top static IR drop | 1.0% of 2.5% | VDD 0.578%, VSS 0.558% | thirteenth pass's sign-off |
+| Top setup slack at SS, routed | at least 0 | +3.9 ps (fourteenth pass: -0.9 ps; thirteenth: +1.7 ps) | `signoff run --record`, fifteenth pass, build of commit b031906 (`runs/fifteenth-pass.rst`); fourteenth pass: the same on the build of commit 14e4bdc (`runs/fourteenth-pass.rst`) |
+| Top hold slack, routed | at least 0 | +23.2 ps at SS, +14.4 ps at TT, +5.1 ps at FF, both modes, on the engines' views; flat timing +17.5 ps at SS and +5.1 ps at FF (+17.5 and +7.4 ps across the engine pins) | same runs; flat readings by `make own-checks` on the fifteenth pass's build and sign-off folder |
+| Top static IR drop | 1.0% of 2.5% | VDD 0.578%, VSS 0.558% | fifteenth pass's sign-off |
 | Top DRC | clean | pass | same run |
 | Top LVS, routing, RTL match, equivalence, gate-level bench, grid, mutants, parasitics, corners, macros | pass | pass | same run |
-| Top clock tree | the limits' | clock-pin slew 33.45 ps at TT against 60 ps (pass); port registers 100.1 ps from the clock's mean arrival at SS, 90.7 ps at TT and 84.2 ps at FF (3 of 602 over at each) against 51.98 ps (open; twelfth pass: 55.9, 55.6 and 56.7 ps) | same run |
+| Top clock tree | the limits' | clock-pin slew 33.45 ps at TT against 60 ps; port registers within 28.1 ps of the clock's mean arrival at SS, 25.6 ps at TT and 23.5 ps at FF (0 of 602 over) against 51.98 ps (thirteenth pass: 100.1, 90.7 and 84.2 ps) | same run |
 | Top slew | 0.32 ns | 0 pins over (electrical passes) | same run |
 | Top power on the workload | none | 231.5 mW, each engine counted at 48.82 mW | same run |
-| Top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (29 checks pass; clocks open on the port skew at SS, TT and FF, which fails and stands in `signoff/pending`; frozen, antenna, rebuilt and faults not applicable) | same run |
-| Top clock skew across the engine pins | 109.6 ps (what the port budgets leave) | 47.8 to 116.1 ps into the engines at SS, 27.6 to 80.1 ps at FF; out of them 48.1 to 116.9 ps at SS, 44.2 to 101.3 ps at FF (fails at SS, open; twelfth pass: out of `u_engine3` 115.5 ps at SS; tenth pass: pass) | `make own-checks` on the thirteenth pass's build and sign-off folder (`runs/thirteenth-pass.rst`); twelfth pass: the same on its build, run in the next session (`runs/twelfth-pass.rst`) |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks pass; frozen, antenna, rebuilt, faults and record not applicable); fourteenth pass: SIGNOFF FAIL on setup at SS alone | same runs |
+| Top clock skew across the engine pins | 109.6 ps (what the port budgets leave after setup uncertainty) | 17.8 to 86.1 ps into the engines at SS, -2.4 to 50.1 ps at FF; out of them 18.1 to 87.0 ps at SS, 14.2 to 71.4 ps at FF (pass) | `make own-checks` on the fifteenth pass's build and sign-off folder (`runs/fifteenth-pass.rst`) |
 | Engine cells | 27,000 estimate, 54,000 ceiling | 43,518 logic cells after synthesis (1.61 times the estimate) | CI run of commit 568796d |
 | Top cells (own logic) | 16,000 estimate, 32,000 ceiling | 36,849 logic cells after synthesis, over the ceiling (open) | CI run of commit 17769cd |
 | Engine outline | about 1.6:1 | 160.5 x 100.4 um core, 164.9 x 104.8 um die | engine floorplan, commit 9a7b2ac |
 | Top outline | about 5:1, engines at most 12 um apart | 800.6 x 160.1 um core, 5.00:1, spine 55.4 um, 11.0 um between engines | top floorplan, commit 9a7b2ac |
 | Four-state simulation | no control output unknown after reset | passes at both levels | `make fourstate` in the clean `make signoff` clone (RTL frozen since ae9aa4c) |
-| Scan shift | every chain shifts | engine 4 x 1,247 flops (fourth pass) and the top's 20 chains of 91 to 2,962 flops pass (Verilator) | `make scan-shift` on the final netlists of the clean `make signoff` clone: engine and top of the fourth pass, 2,247 s; the top again on the seventh to tenth and the thirteenth passes' final netlists (`SCAN_LEVELS=honeyeater_vtx`, `runs/thirteenth-pass.rst`); not run on the twelfth pass's netlist |
+| Scan shift | every chain shifts | engine 4 x 1,247 flops (fourth pass) and the top's 20 chains of 91 to 2,962 flops pass (Verilator) | `make scan-shift` on the final netlists of the clean `make signoff` clone: engine and top of the fourth pass, 2,247 s; the top again on the seventh to tenth and the thirteenth to fifteenth passes' final netlists (`SCAN_LEVELS=honeyeater_vtx`, `runs/fifteenth-pass.rst`); not run on the twelfth pass's netlist |
 
 ![Routed quadrant engine](runs/images/vtx_engine_final_sixth.png)
 
 The signed-off quadrant engine of the sixth pass (clean clone of commit
 533dcad), with every wire drawn.
 
-![Routed top](runs/images/honeyeater_vtx_final_thirteenth.png)
+![Routed top](runs/images/honeyeater_vtx_final_fifteenth.png)
 
-The routed top of the thirteenth pass (build of commit ec8f3c7, on the
+The signed-off top of the fifteenth pass (build of commit b031906, on the
 eleventh pass's engine): the four engines (as their abstracts) in a row
 on the south edge, the event buffers and sine table at the west end, the
 candidate list at the east end, and the spine above the engines.
@@ -107,7 +106,9 @@ Closed:
   then routes every signal net again on its kept global route (eighth
   pass), threshold swaps that keep every wire, a last fixes stage that
   repairs slew and hold with every placed cell locked and routes only
-  the changed nets and their neighbours' signal nets (ninth pass), fill,
+  the changed nets and their neighbours' signal nets (ninth pass), run a
+  second time on its own route, a clock fixes stage that moves the top's
+  port registers' clock on the routed wires (fourteenth pass), fill,
   stream, and the abstract and Liberty views. Routed
   stages are timed on one extraction read into each corner, which equals
   sign-off's slack.
@@ -115,9 +116,11 @@ Closed:
   and the top grid kept out of the engines (LVS clean).
 - The top's clock tree: the engine pins fed by a repeated spine tree, the
   relays that face the engines on each engine's feed and the register
-  tree on a tap of that feed (commit 6d72d02), so that the skew across the
-  engine pins passes the clock check (tenth pass: 52.9 to 107.1 ps into
-  the engines at SS against 109.6 ps).
+  tree on a tap of that feed (commit 6d72d02). The skew across the engine
+  pins passes the clock check on the fifteenth pass's top (at most 87.0 ps
+  at SS and 71.4 ps at FF against 109.6 ps); the check takes the setup
+  uncertainty off OpenSTA's `clk_skew`, which counts it in, since the
+  timing plan leaves the 109.6 ps after that uncertainty (commit b42adf9).
 - The top's RTL match: the ranked lists' registers, which synthesis maps as
   wide memory rows, are matched by proof (`[[retimed]]`).
 - The engine, signed off: SIGNOFF PASS in the clean `make signoff` clone
@@ -125,12 +128,15 @@ Closed:
   slew 47.5 ps at TT, IR drop 0.817%, DRC 0 and LVS clean; and again,
   built from synthesis by the committed flow, in a clean clone of commit
   533dcad (sixth pass): setup +0.21 ps, hold +7.2 ps at FF, 44.75 ps.
-- The top's setup (+1.7 ps at SS), hold at SS, TT and FF in both modes
-  (+23.0, +14.5 and +6.5 ps on the engines' views), the scan ports'
-  4.5 ns budgets in `shift`, slew, clock-pin slew (33.45 ps at TT) and
-  IR drop (0.58% against 1.0%) pass in the thirteenth pass's sign-off
-  (build of commit ec8f3c7), with DRC, LVS, routing, equivalence, the
-  gate-level bench, mutants and coverage.
+- The top, signed off: SIGNOFF PASS on the fifteenth pass's top (build
+  of commit b031906), setup +3.9 ps at SS, hold +23.2, +14.4 and +5.1 ps
+  at SS, TT and FF in both modes on the engines' views, the scan ports'
+  4.5 ns budgets in `shift`, slew, clock-pin slew (33.45 ps at TT), port
+  skew (28.1, 25.6 and 23.5 ps) and IR drop (0.58% against 1.0%), with
+  DRC, LVS, routing, equivalence, the gate-level bench, mutants and
+  coverage; and the own checks on that layout: flat timing in both modes,
+  the clock check across the engine pins, the IR sum (0.916%), floorplans
+  and scan shift.
 - Port registers balanced against the mean arrival of all `clk`
   registers, the reference of sign-off's check and of the port budgets
   (commits 6ecf57b and 4ad91d5): the tree stage feeds late port leaves
@@ -138,13 +144,20 @@ Closed:
   mean (on the placed top, from 81.7 ps off the mean as built to within
   34.9 ps), and the ECO stage balances them again at SS and FF on the
   detailed route's extraction, with the nets that it changes estimated
-  from placement (within 17.2 ps by that reading). The routed top still
-  misses, below.
+  from placement (within 17.2 ps by that reading). The clock fixes stage
+  (commit abb5b41) then decides on the routed wires alone: on the
+  fourteenth pass it took out the delay buffer `port_delay_8` and moved
+  the feed copy `port_leafbuf_1` to the middle of its 201.8 um wire, which
+  took the port registers from -18.4..+100.2 ps off the mean to
+  -17.7..+28.4 ps (`runs/fourteenth-pass.rst`).
 - Clock gates clocked later where their enable misses setup (the top's
   ECO and last fixes stages), with their registers, where the paths that
   those registers start have room and no port register lies below; and
   surplus hold buffers taken off setup paths in the last fixes stage
-  (commits e2a6f3d and 1145173, `runs/twelfth-pass.rst`).
+  (commits e2a6f3d and 1145173, `runs/twelfth-pass.rst`), where setup
+  lies under 5 ps and each corner keeps its hold margin against the
+  buffer's delay at that corner (commit b031906, fifteenth pass: eight
+  buffers, among them the one on the fourteenth pass's -0.9 ps path).
 - Hand-off constraints that stand alone: each level's per mode and corner,
   with the port budgets folded in and the reference clock arrival
   written as numbers from the final layout, read back from the view
@@ -154,8 +167,8 @@ Closed:
   port slacks in `func` and 802 in `shift`).
 - The scan port budgets in `shift` are the specification's, 4.5 ns
   outside the top and 7.0 ns outside the engine; the engine meets them
-  in the eleventh pass's sign-off and the top in the twelfth and
-  thirteenth.
+  in the eleventh pass's sign-off and the top in the twelfth to
+  fifteenth.
 - The first event after `rst_n` opens by the cycle of its header at the
   port (commit 4a89c40, top bench run `first_event`, eight cases).
 - The hand-off views without a driving cell (commit d805997): the tenth
@@ -182,44 +195,43 @@ Closed:
   top's own endpoints (commit 5257870, `runs/fifth-pass.rst`).
 
 Open:
-- The design is not signed off; `signoff/pending` lists every miss seen
-  with its figure.
-- The top's port registers (pending at SS, TT and FF): the thirteenth
-  pass's sign-off reads 100.1, 90.7 and 84.2 ps from the clock's mean
-  arrival against 51.98 ps, with 3 of 602 registers over at each
-  corner (twelfth pass: 55.9, 55.6 and 56.7 ps); all others lie within
-  37.0 ps at SS and 31.0 ps at FF. The three (`vtx_tlast`,
-  `collector_tvalid`, `u_collector.u_output.skid_valid`) hang on a
-  feed copy of the tree stage at the end of a 175 um wire; the ECO
-  stage's balance estimated that wire from placement once another feed
-  had changed its net, read them 44.5 ps early and added a delay buffer
-  (`port_delay_8`, 64.5 ps at SS) above them, and on the routed wires
-  the wire alone takes 90.6 ps. A step that decides on nets whose
-  extraction it drops stands on the placement estimate, which reads
-  long clock wires short here. The paths into the three registers use
-  their late clock (setup +22.3 to +41.5 ps at SS on their data pins),
-  so making them earlier also needs the hold buffers that the late
-  clock brought on those paths taken out (`runs/thirteenth-pass.rst`).
+- The design is not handed off: ECO revisions are not started, the
+  top's own logic is over its cell ceiling, and `signoff/pending` lists
+  every miss seen with its figure.
 - The top's setup rests on the threshold swaps (-111.0 ps before them,
-  +1.7 ps after, in the thirteenth pass; the twelfth pass also needed
-  the last fixes stage's gate delays and hold-buffer removal). Hold repair of the earlier
-  stages leaves long chains of hold buffers on the port paths (13 on
+  +1.7 ps after, in the thirteenth pass) and on the last fixes stage's
+  gate delays and hold-buffer removal (fifteenth pass: from -58.0 ps
+  after the clock fixes to +6.5 ps). Hold repair of the earlier stages
+  leaves long chains of hold buffers on the port paths (13 on
   `trk0_tdata[60]`'s path), sized against reference registers and trees
   that later stages move.
-- The engine's last fixes stage reads `flow/lib/eco_fix.tcl`, which
-  commit 1145173 changed without changing what the engine's stage does
-  (it has no fixes of its own); it was not run again, so `make engine`
-  would run it and the engine's later stages again.
-- The top's own checks on the thirteenth pass's layout: flat timing
-  passes in both modes (setup +0.2 ps in an engine; hold +17.7 ps at SS
-  and +4.8 ps at FF, +7.5 ps across the engine pins at FF), the IR sum
-  (0.916%), floorplans and scan shift pass; the clock check fails at SS
-  (116.9 ps out of `u_engine2`, 116.1 ps into `u_engine3`, against
-  109.6 ps; pending, cause not read), as it did on the twelfth pass's
-  layout (115.5 ps); the cell ceiling misses, below. Scan shift was not
-  run on the twelfth pass's netlist.
+- The flow's stage timing reads the top's worst setup endpoint about 2 ps
+  better than sign-off on its own extraction (fourteenth pass: +1.1 ps
+  against -0.9 ps; fifteenth: +6.0 ps against +3.9 ps); the cause was not
+  traced. The last fixes' 5 ps setup target covers it on these two passes.
+- The engine's later stages are stale: `flow/lib/eco_fix.tcl` and the
+  stages after the threshold swaps changed in commits 1145173, abb5b41,
+  14e4bdc and b031906 without changing what the engine's stages do (it
+  has no fixes of its own, and its clock fixes and second last-fixes run
+  keep their source databases); they were not run on the engine, so
+  `make engine` would run them and the engine's fill, stream and views
+  again.
+- Relays on another engine's feed: the tree stage hangs each relay on the
+  feed of the engine nearest to it in x, not of the engine whose pin its
+  data meets. The two worst paths across the engine pins at SS run so:
+  `g_relay[2].u_track_credit.g_stage[0]` lies at x = 144 um above
+  `u_engine0` and takes `u_engine2`'s `trk_credit` (87.0 ps of skew), and
+  `engine_cfg_wdata[12]` lies above `u_engine2` and feeds `u_engine3`
+  (86.1 ps); each shares the feed only to the split between the two
+  engines (`runs/fourteenth-pass.rst`). Both are within the 109.6 ps;
+  what moved them from the tenth pass's 77.1 ps (on the same measure)
+  was not traced, since the tenth pass's databases are not on this
+  machine. Hanging relays by their engine changes the tree stage and
+  needs a new top layout from it.
 - The top's standalone hand-off views (`make views-top`) were not
-  written again from the thirteenth pass's layout.
+  written again from the fifteenth pass's layout.
+- The clock fixes stage reports early port registers and leaves them as
+  they are (fourteenth pass: -17.7 ps at worst, within the band).
 - The top's ECO stage makes its delay buffers in two places (the port
   step's `add_clock_buffer` and the gate step) with the same lines;
   merging them changes that stage's inputs, so it waits for the next
@@ -241,11 +253,6 @@ Open:
   applies it; the earlier stages of the top still repair hold on the
   views as they are, and so leave the engines' outputs short until the
   fixes stage (507 hold buffers in the ninth pass).
-- Own checks on the tenth pass's top: flat setup equals sign-off at the
-  top's endpoints (+3.2 ps) and in the engines (+0.2 ps); flat hold
-  passes in both modes; the clock check passes; the floorplans, SLVT
-  share (10.4%), scan shift (20 chains) and the IR sum (worst VDD 0.916% at `u_engine2`
-  against 2.5%) pass. The cell ceiling misses, below.
 - Stamps held by hand: in the clone of the seventh to ninth passes, the
   stamps of stages whose scripts changed without changing what they do
   were rewritten to the new contents and given back their dates (commit
@@ -295,9 +302,9 @@ Open:
   map on one body, instead of sharing a file of procedures: moving them
   changes the ECO stage's inputs and so waits for the next layout from
   that stage. The gate step keeps a gate's arrival where a port register
-  lies below it (the collector's output gate), and the hold-buffer step
-  counts a buffer's SS delay against the hold slack of every corner.
-- ECO revisions and their sign-off configurations are not started.
+  lies below it (the collector's output gate). The hold-buffer step takes
+  the slow corner's delay from the late arrivals, more than the early
+  delay that hold sees there.
 
 ## Using the repository
 
