@@ -169,7 +169,6 @@ foreach engine $engines {
 # beside it.
 foreach engine $engines {
   set skews {}
-  set with_uncertainty {}
   set ends {}
   foreach end [find_timing_paths -path_delay max -through [get_pins $engine/*] -group_path_count 100000 \
       -endpoint_path_count 1 -unique_paths_to_endpoint] {
@@ -190,7 +189,6 @@ foreach engine $engines {
     }
     set skew [picoseconds [expr {[$end clk_skew] - $clk_uncertainty}]]
     dict lappend skews $direction $skew
-    dict lappend with_uncertainty $direction [picoseconds [$end clk_skew]]
     if {![dict exists $ends $direction] || $skew > [lindex [dict get $ends $direction] 0]} {
       dict set ends $direction [list $skew $start $finish]
     }
@@ -201,7 +199,7 @@ foreach engine $engines {
     }
     lassign [statistics [dict get $skews $direction]] count least average most
     lassign [dict get $ends $direction] skew start finish
-    set counted [tcl::mathfunc::max {*}[dict get $with_uncertainty $direction]]
+    set counted [expr {$most + [picoseconds $clk_uncertainty]}]
     puts [format "%s: %s paths %s %s: %d, skew %.1f to %.1f ps, limit %.1f ps (at most %.1f ps with the setup uncertainty counted in)" \
       $check [string map {_ { }} $direction] $engine $corner $count $least $most $boundary_skew_limit $counted]
     puts "$check:   worst from $start to $finish"
